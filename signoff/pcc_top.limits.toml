@@ -71,3 +71,7 @@ max = 2150
 [[goal]]
 figure = "bench_lane_load_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 7481000
