@@ -103,7 +103,10 @@
       "+test=lanes",
       "+test=core_reset",
       "+test=lane_reset",
-      "+test=totals"
+      "+test=totals",
+      "+test=ring",
+      "+test=resets",
+      "+test=reset_cut"
     ],
     "timescale": "1ns/1ps"
   },

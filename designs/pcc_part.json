@@ -48,7 +48,9 @@
       "+test=exhaust",
       "+test=saturate",
       "+test=backtoback",
-      "+test=random"
+      "+test=random",
+      "+test=reset",
+      "+test=reset_random"
     ],
     "timescale": "1ns/1ps"
   },

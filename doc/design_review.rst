@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added the
-cases S-1 to S-4. Each row gives the failing case, its severity, the fix that
+cases S-1 to S-4, and a check of every reset against the interface added S-5
+to S-8. Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
 ``tb/pcc_part_tb.sv`` (partition), and each plays the case folder of that name
@@ -38,7 +39,8 @@ in ``runs/``.
        until the last result word is taken, and record words go to fixed
        offsets from a base reserved at acceptance.
      - partition run ``backtoback``, ``workload`` (latency of the last pixel),
-       ``commands`` (a waiting marker, each frame's own configuration)
+       ``commands`` (a waiting marker, each frame's own configuration),
+       ``ring`` (80 records over every ring word, the cycle of every beat)
    * - DR-3
      - A second ``FRAME_END`` one cycle after an acceptance was accepted on a
        stale ``drain_done`` level.
@@ -76,7 +78,8 @@ in ``runs/``.
        cycles). Closer markers wait and the header counts the wait. Latency
        is counted from the marker's first cycle on ``cmd_valid``.
      - ``workload`` (markers at the least spacing, FIGURE
-       ``result_latency_cycles``), ``commands`` (closer markers)
+       ``result_latency_cycles``, the cycle of every beat), ``commands``
+       (closer markers)
    * - DR-7
      - With ``res_ready`` low the ring filled and the next ``FRAME_END``
        waited, so the open frame kept counting while its ``SHOT`` markers
@@ -102,7 +105,8 @@ in ``runs/``.
      - A two-entry queue takes each word, and ``cmd_ready`` comes from a
        flop.
      - Port timing of ``cmd_ready`` at slow, ``commands`` (markers stalled,
-       ``cmd_valid`` dropped between words)
+       ``cmd_valid`` dropped between words, a marker in the second queue
+       entry behind a waiting one)
    * - DR-10
      - SRAM input hold was 0.98 ns (up to 1.2 ns) on ``DIN`` and ``BM`` at
        slow, and an early SRAM clock was worth only about 0.1 ns after OCV.
@@ -168,4 +172,52 @@ in ``runs/``.
        only after the core side acknowledges. The minimum reset length
        covers the handshake.
      - ``lane_reset`` (each lane reset alone and all together at the minimum
-       length, one lane's reset at many phases against its word stream)
+       length, one lane's reset at many phases against its word stream),
+       ``resets`` (a core reset during lane 0's reset handshake)
+   * - S-5
+     - ``rst_n`` falls 283 cycles after ``frame_swap``, between the two result
+       words of pixel 0. A partition that keeps its readout step, a bin in the
+       back end or a queued word across the reset sends the rest of the cut
+       drain after the clear, among the next drain's words, and a count of the
+       open frame left in a macro adds to the next frame.
+     - high
+     - Every register that holds a drain, a photon or a result word is reset,
+       a reset ends the open drains, and the clear after reset zeroes all four
+       macros.
+     - partition run ``reset`` (a reset in each cycle from the swap to the
+       first bins, on both sides of the sampling of result words, around
+       ``drain_done``, in mid-traffic and during the clear), partition run
+       ``reset_random``
+   * - S-6
+     - A photon reaches the partition in the first cycle after ``rst_n``
+       rises. The clear after reset is still zeroing the macros, so the
+       photon survives or not depending on where its word lies in the clear
+       order.
+     - medium
+     - Photons are dropped until the clear's ``drain_done``, and count from
+       the cycle in which it pulses.
+     - partition runs ``reset`` and ``reset_random`` (a photon in every cycle
+       of each reset and clear, the first counted one in the ``drain_done``
+       cycle)
+   * - S-7
+     - Lane 3 overflows, then ``core_rst_n`` is applied. A lane FIFO whose
+       write side is reset only by ``rx_rst_n3`` keeps its sticky overflow
+       flag, which sets the overflow bit of every header after the reset.
+     - medium
+     - Each FIFO side is reset by either domain's reset, asserted at once and
+       released in its own clock.
+     - ``resets`` (an overflow in the first frame, the flag clear in every
+       later header)
+   * - S-8
+     - ``core_rst_n`` falls while a beat is held with ``res_ready`` low, or a
+       few cycles after a ``FRAME_END`` is accepted with a ``SHOT`` queued
+       behind it. A ring or command queue that keeps its state across the
+       reset sends the rest of the cut record, or counts the queued word in
+       the first frame after the reset.
+     - medium
+     - A core reset empties the ring and the command queue, ends the result
+       stream at once, and the first beat after it is the first beat of a
+       new record.
+     - ``reset_cut`` (records cut after the header, among pixel beats, in
+       the last pixel and with a beat held, resets 1 to 8 cycles after an
+       acceptance with commands taken up to the reset)

@@ -267,6 +267,8 @@ cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
   queue behind a waiting marker before ``cmd_ready`` falls. The header's wait
   field is the acceptance cycle minus the marker's first cycle on
   ``cmd_valid`` minus 2, so it includes cycles spent behind another marker.
+  A marker that is first on ``cmd_valid`` while another waits is accepted at
+  least a drain after that one, so its wait field is always 2,047.
 * End markers at least 2,064 cycles apart never wait. This least spacing is
   counted between the first cycles of the two markers on ``cmd_valid``. After
   a marker that waited, it counts from that marker's acceptance cycle minus 2.
@@ -397,8 +399,8 @@ word ``1 + 8 p + 2 q + w`` of the record, where ``w`` is 0 for the own-peak word
 and 1 for the foreign word.
 
 Each 64-bit word is sent as two beats, bits 31:0 first. A record is 130 beats,
-and ``res_last`` is high on the last. Beats are sent in order, and a beat
-waits only for ``res_ready`` and for its word to be complete.
+and ``res_last`` is high on the last. Beats are sent in order, in the cycles
+that the result timing below gives.
 
 Header word:
 
@@ -493,6 +495,39 @@ The result ring holds 1,024 words, so 15 records. Space for a whole record is
 reserved when a ``FRAME_END`` is accepted. If fewer than 65 words are free,
 the frame is still closed and drained, its record is dropped, and the next
 header counts it. A stalled result stream therefore never holds an end marker.
+
+Result timing
+-------------
+
+Every partition drains in step and the ring's schedule does not depend on the
+data, so the cycle in which each beat leaves follows from the acceptance cycle
+``A`` of each marker and from ``res_ready``. We give it as the schedule of the
+ring's two result buffers.
+
+* Kept records lie back to back in the ring from word 0 after a core reset.
+  Word ``i`` of kept record ``r`` since the reset (the first being 0) is ring
+  word ``(65 r + i) mod 1024``. One buffer holds ring words 0 to 511 and the
+  other 512 to 1,023.
+* Each buffer takes one access a cycle, a write or a read, and a write goes
+  first.
+* A record's header is written in cycle ``A + 2``.
+* The eight words of pixel ``p`` arrive together from the four partitions and
+  are written one a cycle from cycle ``A + 284 + 256 p``, first the own-peak
+  words of partitions 0, 1, 2 and 3, then their foreign words. A header
+  written in one of these cycles goes first, and each pixel word not yet
+  written moves one cycle later.
+* Each beat is its own read of its buffer. Beats are read in stream order, at
+  most one a cycle. A beat is read in the first cycle that comes after the
+  read of the beat before it and after the write of its word, and in which
+  its buffer is not written.
+* A beat read in cycle ``c`` is on the port in cycle ``c + 4`` while
+  ``res_ready`` stays high. With ``res_ready`` low, at most four beats are
+  read and not yet on the port.
+
+Each word has its own ring word, so the order of the writes never changes a
+record, only the cycles of its beats. The order shows where the eight words of
+a pixel lie in both buffers, which first happens in kept record 70 after a
+reset: beats of one buffer are then read while the other is written.
 
 Latency
 -------
@@ -599,6 +634,15 @@ boundary. ``rst_n``, ``scan_en``, ``test_mode`` and the scan chains are not.
      - 2
      - scan chain outputs, held low until scan insertion
 
+``rst_n`` is low for at least 200 ns and is released in ``core_clk``. While
+it is low, ``res_valid`` and ``drain_done`` are low. A reset ends every drain
+in progress, and words of those drains not yet sent are never sent. After the
+release the partition clears its four macros and pulses ``drain_done`` between
+512 and 600 cycles after the first rising edge of ``core_clk`` after the
+release (512 in simulation). A photon presented before the cycle in which that
+``drain_done`` pulses is dropped, and one presented in that cycle or later
+counts.
+
 A photon presented on ``ph_*`` in the same cycle as ``frame_swap``, or
 earlier, counts in the closing frame. A photon presented in the cycle after
 ``frame_swap`` counts in the next frame. ``frame_swap`` may be raised only
@@ -609,3 +653,27 @@ reset.
 next ``frame_swap``. A partition emits exactly 16 result words for each drain,
 pixel 0 to 7, own-peak word first. The top keeps room for three words in flight
 beyond the cycle in which it lowers ``res_ready``.
+
+Clock gating
+------------
+
+Each partition gates the clocks of its two histogram engines (pixels 0 to 3
+and pixels 4 to 7) and of its back end. An engine's clock runs in every cycle
+in which one of these holds, and is stopped in every other cycle:
+
+* a photon for the engine's pixels is in the partition's pin registers, after
+  the clear that follows reset,
+* a photon, a forwarding entry or a total update of the engine is in flight,
+* the readout reads or clears the engine's macros, or clears every macro
+  after reset,
+* ``frame_swap`` is in the pin register, so that the new bank's totals are
+  cleared,
+* ``rst_n`` is low.
+
+The back end's clock runs from each drain's start until the words of its last
+pixel are queued, while a result word waits in the queue, in each cycle in
+which the readout sends a drain start or a bin, and while ``rst_n`` is low.
+
+In test mode, and while ``scan_en`` is high, every gate is open. No gate
+changes a port value, so the gating shows only in power, which is taken from
+the activity of the workload run.

@@ -93,12 +93,26 @@ def echo_bins(code, shift, start):
 
 
 # PARTITION CASES
+# A partition reset lasts the least time that the top's reset gives rst_n. Its fall comes
+# in tenths of a ns after the bench's input change, within the cycle. Every word of a drain
+# has left 2,400 cycles after its swap, and a reset during a clear comes at most 500 cycles
+# after the release, before the clear's drain_done.
+PART_RESET_NS = 200
+PART_RESET_DELAY_MAX = 84
+WHOLE_AFTER_CYCLES = 2400
+RESET_IN_CLEAR_MAX = 500
+SWAP_CERTAIN_CYCLES = 2100
+BUSY_IN_RESET = 8
+
+
 class PartCase:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
         self.lines = []
         self.configs = []
+        self.resets = []
+        self.resume = 0
         self.flags = 0
 
     def photon(self, pixel, bin_index):
@@ -139,20 +153,72 @@ class PartCase:
             self.rng.shuffle(pairs)
         self.photons(pairs)
 
+    def reset(self, wait=0, delay=20, length_ns=PART_RESET_NS):
+        """A reset in the cycle in which the next line is due, after wait cycles with rst_n high.
+
+        While lines are being played, the next line is played in the reset's cycle and is lost
+        with the open frame. A reset that follows another with no line played between comes
+        during the other's clear instead, and the next line waits for the clear after it.
+        """
+        line = max(len(self.lines), self.resume)
+        playing = line > self.resume
+        self.resets.append((line, wait, delay, length_ns, playing))
+        self.resume = line + 1 if playing else line
+
     def cycles(self):
-        """Cycles of playback, taking each waiting swap as a drain of 2,100 cycles."""
+        """Cycles of playback, taking each waiting swap as a drain of 2,100 cycles.
+
+        A reset counts its wait, its length and the longest clear.
+        """
         cycle = 0
         last_swap = None
-        for swap, _, _, _ in self.lines:
+        events = list(self.resets)
+        for index, (swap, _, _, _) in enumerate(self.lines + [[0, 0, 0, 0]]):
+            while events and events[0][0] == index:
+                _, wait, _, length_ns, _ = events.pop(0)
+                cycle += wait + -(-length_ns * 1000 // model.CORE_PERIOD_PS) + 2 + model.CLEAR_MAX_CYCLES
+                last_swap = None
+            if index == len(self.lines):
+                break
             if swap and last_swap is not None:
                 cycle = max(cycle, last_swap + 2100)
             if swap:
                 last_swap = cycle
             cycle += 1
-        return max(cycle, last_swap + 2100 + 100)
+        return max(cycle, last_swap + 2100 + 100) if last_swap is not None else cycle + 100
+
+    def segments(self):
+        """Lines and configurations between resets, and the drains that each reset finds whole."""
+        pieces = []
+        wholes = []
+        start = 0
+        swaps = 0
+        for line, wait, delay, length_ns, playing in self.resets:
+            if not 0 <= delay <= PART_RESET_DELAY_MAX or length_ns < PART_RESET_NS:
+                raise ValueError("%s: reset at line %d with delay %d, %d ns" % (self.name, line, delay, length_ns))
+            # A line that carries nothing may play with its reset or after the next clear alike.
+            idle = line == len(self.lines) or self.lines[line][:2] == [0, 0]
+            if not playing and wait > RESET_IN_CLEAR_MAX and not idle:
+                raise ValueError("%s: reset at line %d waits %d cycles into a clear" % (self.name, line, wait))
+            end = min(line + 1, len(self.lines)) if playing else line
+            if end > line:
+                earlier = [n for n in range(start, line) if self.lines[n][0]]
+                if self.lines[line][0] and earlier and line - earlier[-1] < SWAP_CERTAIN_CYCLES:
+                    raise ValueError("%s: swap at line %d may wait with its reset" % (self.name, line))
+            piece = self.lines[start:end]
+            count = sum(item[0] for item in piece)
+            pieces.append((piece, self.configs[swaps:swaps + count]))
+            wholes.append(sum(item[0] for item in self.lines[:max(0, line - WHOLE_AFTER_CYCLES + 1)]))
+            swaps += count
+            start = end
+        pieces.append((self.lines[start:], self.configs[swaps:]))
+        return pieces, wholes
 
     def write(self):
-        words = model.partition_drains(self.lines, self.configs)
+        pieces, wholes = self.segments()
+        words = []
+        for piece, configs in pieces:
+            words += model.partition_drains(piece, configs)
         folder = os.path.join(CASES, "part_" + self.name)
         os.makedirs(folder, exist_ok=True)
         lines = [(swap << 31) | (valid << 11) | (pixel << 8) | b for swap, valid, pixel, b in self.lines]
@@ -168,6 +234,9 @@ class PartCase:
         write_hex(os.path.join(folder, "params.hex"), 32, [end_us, self.flags])
         write_hex(os.path.join(folder, "expected.hex"), 64, words)
         write_hex(os.path.join(folder, "mask.hex"), 64, [pixel_mask(word) for word in words])
+        write_hex(os.path.join(folder, "resets.hex"), 64,
+                  [(line << 44) | (whole << 32) | (length_ns << 20) | (wait << 8) | delay
+                   for (line, wait, delay, length_ns, _), whole in zip(self.resets, wholes)])
         self.words = words
         return cycles
 
@@ -461,6 +530,88 @@ def part_random():
     return case
 
 
+def part_reset():
+    case = PartCase("reset", 19)
+    case.flags = BUSY_IN_RESET
+    hot = [(1, 10), (1, 11), (1, 10), (6, 200), (6, 201), (3, 255), (4, 0), (4, 1)]
+
+    def frame_config():
+        return random_config(case.rng, shots=case.rng.choice([2500, 4000]))
+
+    # resets in the first cycle of the clear after the first reset, in its middle, in its
+    # last cycle and in the cycle of its drain_done
+    for wait, delay in ((0, 10), (300, 45), (511, 45), (512, 20)):
+        case.reset(wait=wait, delay=delay)
+    case.idle()
+
+    # A reset in the swap cycle, before and after the edge that takes frame_swap, in each
+    # cycle after it up to the first bins, before and after the sampling of the first, a
+    # middle and the last result words, at and after drain_done, and in mid-traffic with no
+    # drain open. The frame after each reset hits the same words first and must leave whole
+    # before the next one. Delays from 75 on fall after the next rising edge.
+    drain = [(100, 20), (281, 70), (282, 20), (282, 70), (283, 20), (283, 70), (284, 20), (539, 70),
+             (1050, 20), (2057, 70), (2058, 20), (2059, 70), (2074, 20), (2074, 70), (2075, 20), (2075, 70),
+             (2076, 20), (2077, 70)]
+    experiments = [(0, 10), (0, 80)] + [(d, 10 + (13 * d) % 60) for d in range(1, 15)]
+    experiments += drain + [(2500, delay) for delay in (0, 30, 60, 84)]
+    for number, (distance, delay) in enumerate(experiments):
+        cfg = frame_config()
+        case.photons(hot * 2)
+        case.scene(Scene(case.rng, cfg), 300, rate=0.8)
+        case.swap(cfg)
+        cfg = frame_config()
+        case.scene(Scene(case.rng, cfg, foreign_pixels=(2, 5)), WHOLE_AFTER_CYCLES, rate=0.8)
+        case.photons(hot)
+        if distance == 0:
+            case.reset(delay=delay)
+            case.swap(cfg, 1, 11)
+        else:
+            case.swap(cfg, 1, 10)
+            after = (hot * 2)[:distance - 1]
+            case.photons(after)
+            case.scene(Scene(case.rng, cfg), distance - 1 - len(after))
+            case.reset(delay=delay)
+        # a reset in the middle of the clear and one in its first cycle
+        if (distance, delay) == (283, 20):
+            case.reset(wait=256, delay=50)
+        if (distance, delay) == (1050, 20):
+            case.reset(wait=0, delay=30)
+    cfg = frame_config()
+    case.photons(hot * 2)
+    case.scene(Scene(case.rng, cfg), 300, rate=0.8)
+    case.swap(cfg)
+    case.idle(20)
+    return case
+
+
+def part_reset_random():
+    case = PartCase("reset_random", 20)
+    case.flags = (0x7E57 << 16) | BUSY_IN_RESET | 4
+    hot = [(p, b) for p in range(8) for b in (0, 1, 96, 97, 254, 255)]
+    for _ in range(14):
+        for _ in range(case.rng.choice([1, 2, 3])):
+            cfg = random_config(case.rng, shots=case.rng.choice([0, 400, 1200, 5000, 65535]))
+            scene = Scene(case.rng, cfg, foreign_pixels=tuple(p for p in range(8) if case.rng.random() < 0.4))
+            length = case.rng.choice([300, 2100, 2600])
+            start = len(case.lines)
+            while len(case.lines) < start + length:
+                if case.rng.random() < 0.1:
+                    case.photons([case.rng.choice(hot) for _ in range(case.rng.randrange(2, 12))])
+                else:
+                    case.scene(scene, case.rng.randrange(5, 60), rate=case.rng.choice([0.3, 1.0]))
+            case.swap(cfg, *scene.photon(case.rng))
+        case.scene(scene, case.rng.choice([case.rng.randrange(1, 20), case.rng.randrange(20, 2600)]))
+        case.reset(delay=case.rng.randrange(PART_RESET_DELAY_MAX + 1))
+        if case.rng.random() < 0.25:
+            case.reset(wait=case.rng.randrange(RESET_IN_CLEAR_MAX + 1),
+                       delay=case.rng.randrange(PART_RESET_DELAY_MAX + 1))
+    cfg = random_config(case.rng, shots=900)
+    case.scene(Scene(case.rng, cfg), 500)
+    case.swap(cfg)
+    case.idle(20)
+    return case
+
+
 # TOP CASES
 def command_word(opcode, payload=0):
     return (opcode << 28) | (payload & 0x0FFFFFFF)
@@ -485,6 +636,7 @@ class TopCase:
         self.overflow_zones = []
         self.policy = {"window": "bad", "reset": "bad", "lane_reset": "bad", "overflow": "bad"}
         self.scenes = {}
+        self.cut = False
 
     def command(self, cycle, word):
         if cycle in self.commands:
@@ -530,7 +682,8 @@ class TopCase:
 
     def timing(self):
         commands = sorted(self.commands.items())
-        self.model = model.TopModel(commands, self.events, self.periods, self.flags, self.overflow_zones)
+        self.model = model.TopModel(commands, self.events, self.periods, self.flags, self.overflow_zones,
+                                    cut=self.cut)
         return self.model
 
     def build(self, activity, last_ps):
@@ -579,7 +732,10 @@ class TopCase:
         last_command = max(self.commands)
         self.cycles = max(done, last_command) + 1
         end_us = int((self.cycles + 600) * model.CORE_PERIOD_PS * 1.1 / 1e6) + 5
-        write_hex(os.path.join(folder, "params.hex"), 32, [end_us] + self.periods + [self.flags])
+        # After the flags, one word for each core reset that may cut records: the records
+        # finished by it and the records kept before it.
+        cuts = [(whole << 16) | first for whole, first in top.cuts] if self.cut else []
+        write_hex(os.path.join(folder, "params.hex"), 32, [end_us] + self.periods + [self.flags] + cuts)
         for lane in range(model.PARTITIONS):
             write_hex(os.path.join(folder, "lane%d.hex" % lane), 16,
                       [(valid << 12) | data for valid, data in self.lanes[lane]])
@@ -603,6 +759,20 @@ LANES_FROM_PS = 5600000
 WAIT_MAX = 2047
 
 
+def queued_behind_waiting(top, marker):
+    """Whether a marker is one of the two words that the queue takes at once behind a waiting marker."""
+    position = top.markers.index(marker)
+    if position == 0:
+        return False
+    previous = top.markers[position - 1]
+    if marker.index - previous.index > 2 or previous.present[0] != previous.present[1]:
+        return False
+    if previous.accept[0] <= previous.present[1] + model.ACCEPT_DELAY:
+        return False
+    cycles = [top.commands[i][0] for i in range(previous.index, marker.index + 1)]
+    return cycles[0] == previous.present[0] and all(b == a + 1 for a, b in zip(cycles, cycles[1:]))
+
+
 def certain_waits(top, expected, masks):
     """Checks the wait field of every marker that waits wherever its bounds give one value.
 
@@ -618,7 +788,10 @@ def certain_waits(top, expected, masks):
         index += 1
         if masks[header] & model.HEADER_WAIT_MASK:
             continue
-        least = marker.accept[0] - marker.present[1] - model.ACCEPT_DELAY
+        present = marker.present[1]
+        if queued_behind_waiting(top, marker):
+            present = top.commands[marker.index][0]
+        least = marker.accept[0] - present - model.ACCEPT_DELAY
         most = marker.accept[1] - marker.present[0] - model.ACCEPT_DELAY
         least = min(WAIT_MAX, max(0, least))
         most = min(WAIT_MAX, max(0, most))
@@ -633,7 +806,7 @@ def frame_scenes(case, cfgs, epoch=0, **options):
 
 
 def workload():
-    case = TopCase("workload", 21, flags=3)
+    case = TopCase("workload", 21, flags=11)
     first = 2600
     markers = [first + model.LEAST_SPACING * m for m in range(6)]
     cfgs = [config(code=0x5B, own_shift=1, shots=400, peak_threshold=100, foreign_threshold=100, exclusion=4),
@@ -710,6 +883,11 @@ def commands():
         cfgs.append(dict(cfg))
         # words queued behind the waiting marker count in the next frame
         case.command(second + 1, SHOT)
+        if offset >= 1000:
+            # a marker in the second queue entry behind the waiting one
+            case.command(second + 2, FRAME_END)
+            cfgs.append(dict(cfg))
+            second += 2
         case.command(second + 2, command_word(model.OPCODE_PEAK_THRESHOLD, 40 + 10 * number))
         case.command(second + 3, SHOT)
         top = case.timing()
@@ -938,11 +1116,151 @@ def totals():
     return case
 
 
+def ring():
+    case = TopCase("ring", 28, flags=8)
+    case.policy["window"] = "quiet"
+    # The next header is written in each of the eight cycles of the last pixel's writes in
+    # frames 1 to 8. Records 70 and 78 have a pixel whose words lie in both buffers.
+    count = 80
+    markers = [2600]
+    for number in range(1, count):
+        late = 10 + number - 1 if number <= 8 else 0
+        markers.append(markers[-1] + model.LEAST_SPACING + late)
+    cfgs = []
+    for number in range(count):
+        cfgs.append(config(code=[0x5B, 0xA7, 0x3C, 0xE1, 0x96][number % 5], own_shift=(3 * number) % 8,
+                           shots=40 + number % 7, peak_threshold=30 + number % 11, foreign_threshold=50,
+                           exclusion=number % 16))
+    starts = [800] + [m + 10 for m in markers[:-1]]
+    for number, (start, end) in enumerate(zip(starts, markers)):
+        case.configure((start + end) // 2 if number else 1000, cfgs[number])
+        case.shots(start, end - 8, cfgs[number]["shots"])
+        case.command(end, FRAME_END)
+    frame_scenes(case, cfgs)
+    top = case.timing()
+    last = top.markers[-1].window[1] + 100000
+    case.build(lambda lane, k, t: "good" if t >= LANES_FROM_PS and (k + 3 * lane) % 8 == 0 else None, last)
+    return case
+
+
+
+def resets():
+    case = TopCase("resets", 29, periods=(10000, 10000, 10000, 6000))
+    case.policy["window"] = "quiet"
+    # Lane 3 overflows in the first frame, and the first core reset must clear its flag.
+    burst_ps = 12000000
+    burst_end = burst_ps + 100 * 6000
+    guard_ps = 500000
+    case.overflow_zones.append((3, burst_ps, burst_end + guard_ps))
+    cfg = random_config(case.rng, 600)
+    case.configure(1000, cfg)
+    case.shots(800, 2592, cfg["shots"])
+    case.command(2600, FRAME_END)
+    case.scenes[(0, 0)] = Scene(case.rng, cfg, foreign_pixels=(2, 5))
+    marker = 2600
+    # Core resets alone, one in each ns of the lane clock cycle (lane N's edges fall at
+    # 2 + 2N ns modulo 10), then with every lane reset at once, then with lane resets that
+    # start during lane 0's reset handshake, during the core reset, in the lane cycle after
+    # its release and in the clear.
+    for number in range(12):
+        start_ns = (model.core_edge_ps(marker + model.LATENCY_BOUND + 200) // 10000 + 1) * 10 + number % 10
+        case.core_reset(start_ns)
+        if number == 10:
+            for lane in range(model.PARTITIONS):
+                case.lane_reset(lane, start_ns)
+        if number == 11:
+            case.lane_reset(0, start_ns - 30)
+            case.lane_reset(1, start_ns + 100)
+            case.lane_reset(2, start_ns + 200 + (6 - start_ns - 200) % 10 + 1)
+            case.lane_reset(3, start_ns + 2000)
+        release = model.first_edge_after((start_ns + model.RESET_RELEASE_PS // 1000) * 1000)
+        cfg = random_config(case.rng, case.rng.randrange(400, 800))
+        # offered in the first cycle after the release, taken once the clear is done
+        case.command(release, command_word(model.OPCODE_SHOTS, cfg["shots"]))
+        open_cycle = release + model.CLEAR_MAX_CYCLES + 40
+        marker = open_cycle + 1500
+        case.configure(open_cycle, cfg, names=["code", "own_shift", "peak_threshold", "foreign_threshold",
+                                               "exclusion"])
+        case.shots(open_cycle + 20, marker - 8, cfg["shots"])
+        case.command(marker, FRAME_END)
+        case.scenes[(number + 1, 0)] = Scene(case.rng, cfg, foreign_pixels=(number % 8,))
+    top = case.timing()
+    last = top.markers[-1].window[1] + 100000
+
+    def activity(lane, k, t):
+        if t < LANES_FROM_PS:
+            return None
+        if lane == 3:
+            if burst_ps <= t < burst_end:
+                return "bad"
+            if k % 2 or burst_end <= t <= burst_end + guard_ps:
+                return None
+        return "good"
+
+    case.build(activity, last)
+    return case
+
+
+
+def reset_cut():
+    case = TopCase("reset_cut", 30)
+    case.cut = True
+    case.policy["window"] = "quiet"
+    cfg = random_config(case.rng, 500)
+    case.configure(1000, cfg)
+    case.shots(800, 2592, cfg["shots"])
+    marker = 2600
+    case.command(marker, FRAME_END)
+    case.scenes[(0, 0)] = Scene(case.rng, cfg, foreign_pixels=(1, 6))
+    # Core resets that cut a record after its header, among the beats of pixel 3, in the
+    # last pixel, and with beats held by res_ready low, then in the cycles after an
+    # acceptance A (header written at A + 2, its first beat on the port at A + 7), those
+    # from A + 4 on with a command queued behind the marker and one taken in each cycle from
+    # A + 2 up to the reset.
+    plan = [("header", 100), ("pixel", 284 + 3 * 256 + 20), ("last", 284 + 7 * 256 + 6), ("held", 1200),
+            ("accept", 1), ("accept", 2), ("accept", 4), ("accept", 6), ("accept", 8)]
+    for number, (kind, offset) in enumerate(plan):
+        accept = marker + model.ACCEPT_DELAY
+        if kind == "held":
+            start_ns = model.core_edge_ps(accept + 250) // 1000
+            case.ready_low(start_ns, model.core_edge_ps(accept + offset + 300) // 1000 - start_ns)
+        if kind == "accept" and offset >= 3:
+            case.command(marker + 1, command_word(model.OPCODE_FOREIGN_THRESHOLD, model.CORRELATION_MASK))
+            for cycle in range(marker + 4, accept + offset):
+                case.command(cycle, case.rng.choice([SHOT, command_word(model.OPCODE_CODE, 0xE1), command_word(0xB)]))
+        start_ns = model.core_edge_ps(accept + offset) // 1000 + 1
+        case.core_reset(start_ns)
+        release = model.first_edge_after((start_ns + model.RESET_RELEASE_PS // 1000) * 1000)
+        cfg = random_config(case.rng, case.rng.randrange(300, 700))
+        case.command(release, command_word(model.OPCODE_SHOTS, cfg["shots"]))
+        open_cycle = release + model.CLEAR_MAX_CYCLES + 40
+        marker = open_cycle + 1200
+        # After a reset in the cycles of an acceptance the foreign threshold keeps its reset
+        # value, so that a write taken before the reset cannot pass unseen.
+        names = ["code", "own_shift", "peak_threshold", "exclusion"]
+        if kind != "accept":
+            names.append("foreign_threshold")
+        case.configure(open_cycle, cfg, names=names)
+        case.shots(open_cycle + 20, marker - 8, cfg["shots"])
+        case.command(marker, FRAME_END)
+        case.scenes[(number + 1, 0)] = Scene(case.rng, cfg, foreign_pixels=(number % 8,))
+        # a whole record before the one that the next reset cuts among pixel words
+        if number + 1 < len(plan) and plan[number + 1][0] == "pixel":
+            case.shots(marker + 10, marker + model.LEAST_SPACING - 8, cfg["shots"])
+            marker += model.LEAST_SPACING
+            case.command(marker, FRAME_END)
+            case.scenes[(number + 1, 1)] = Scene(case.rng, cfg)
+    top = case.timing()
+    last = top.markers[-1].window[1] + 100000
+    case.build(lambda lane, k, t: "good" if t >= LANES_FROM_PS else None, last)
+    return case
+
+
 # READ-BACK CHECK
 WIDTHS = {"ph.hex": 32, "cfg.hex": 80, "params.hex": 32, "expected.hex": 64, "mask.hex": 64,
-          "cmd.hex": 64, "events.hex": 64, "lane0.hex": 16, "lane1.hex": 16, "lane2.hex": 16,
+          "resets.hex": 64, "cmd.hex": 64, "events.hex": 64, "lane0.hex": 16, "lane1.hex": 16, "lane2.hex": 16,
           "lane3.hex": 16}
-PART_FILES = ["ph.hex", "cfg.hex", "params.hex", "expected.hex", "mask.hex"]
+PART_FILES = ["ph.hex", "cfg.hex", "params.hex", "expected.hex", "mask.hex", "resets.hex"]
 TOP_FILES = ["params.hex", "cmd.hex", "events.hex", "expected.hex", "mask.hex",
              "lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex"]
 
@@ -984,8 +1302,16 @@ def check_folder(folder):
                              % (folder, swaps, len(data["cfg.hex"]), len(expected)))
         if any(line & 0x7FFFF000 for line in data["ph.hex"]) or len(data["params.hex"]) != 2:
             raise ValueError("%s: unused bits set or wrong parameter count" % folder)
+        resets = data["resets.hex"]
+        lines = [value >> 44 for value in resets]
+        if lines != sorted(lines) or any(line > len(data["ph.hex"]) for line in lines):
+            raise ValueError("%s: reset lines out of order or past the photon lines" % folder)
+        for value in resets:
+            delay, length_ns, whole = value & 0xFF, (value >> 20) & 0xFFF, (value >> 32) & 0xFFF
+            if delay > PART_RESET_DELAY_MAX or length_ns < PART_RESET_NS or whole > swaps:
+                raise ValueError("%s: reset entry %X out of range" % (folder, value))
     else:
-        if len(expected) % model.RECORD_WORDS or len(data["params.hex"]) != 6:
+        if len(expected) % model.RECORD_WORDS or not 6 <= len(data["params.hex"]) <= 15:
             raise ValueError("%s: partial record or wrong parameter count" % folder)
         for lane in range(4):
             if any(line >> 13 for line in data["lane%d.hex" % lane]):
@@ -1000,8 +1326,8 @@ def check_folder(folder):
 
 
 PART_CASES = [part_hazards, part_dark, part_edges, part_peaks, part_exhaust, part_saturate,
-              part_backtoback, part_random]
-TOP_CASES = [workload, commands, stall, lanes, core_reset, lane_reset, totals]
+              part_backtoback, part_random, part_reset, part_reset_random]
+TOP_CASES = [workload, commands, stall, lanes, core_reset, lane_reset, totals, ring, resets, reset_cut]
 
 
 def main(names=None):

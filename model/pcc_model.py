@@ -289,13 +289,18 @@ class CoreReset:
 class TopModel:
     """Timing, frame assignment, ring and records of a top-level run."""
 
-    def __init__(self, commands, events, periods, flags, overflow_zones=(), shifts=None):
+    def __init__(self, commands, events, periods, flags, overflow_zones=(), shifts=None, cut=False):
         self.commands = list(commands)
         self.events = list(events)
         self.periods = list(periods)
         self.flags = flags
         self.overflow_zones = list(overflow_zones)
         self.shifts = shifts
+        # With cut, a core reset may end records on the result stream and come right after
+        # commands that are taken before it. cuts then gives, for each core reset, the
+        # records finished by it and the records kept before it.
+        self.cut = cut
+        self.cuts = []
         self.resets = [CoreReset(0, RESET_RELEASE_PS // 1000)]
         for kind, _, start, length in self.events:
             if kind == 1:
@@ -324,6 +329,7 @@ class TopModel:
         self.epoch_markers = [[] for _ in self.resets]
         previous_cycle = -1
         epoch = -1
+        margin = 0 if self.cut else 8
         for index, (cycle, word) in enumerate(self.commands):
             if cycle <= previous_cycle:
                 raise ValueError("command %d cycle %d not after %d" % (index, cycle, previous_cycle))
@@ -331,7 +337,7 @@ class TopModel:
             current = max(j for j, reset in enumerate(self.resets) if reset.release_cycle <= cycle)
             if current != epoch:
                 reset = self.resets[current]
-                if epoch >= 0 and transfer_previous[1] + 8 >= reset.assert_cycle:
+                if epoch >= 0 and transfer_previous[1] + margin >= reset.assert_cycle:
                     raise ValueError("command %d in flight at a core reset" % (index - 1))
                 epoch = current
                 transfer_previous = (-1, -1)
@@ -341,16 +347,20 @@ class TopModel:
                                  reset.release_cycle + CLEAR_MAX_CYCLES)
             low = max(cycle, transfer_previous[0] + 1)
             high = max(cycle, transfer_previous[1] + 1)
-            if epoch + 1 < len(self.resets) and high + 8 >= self.resets[epoch + 1].assert_cycle:
+            if epoch + 1 < len(self.resets) and high + margin >= self.resets[epoch + 1].assert_cycle:
                 raise ValueError("command %d too close to a core reset" % index)
             transfer = (low, high)
             if low <= blocked_until[1]:
                 transfer = (max(low, blocked_until[0]), max(high, blocked_until[1] + 1))
+            if self.cut and epoch + 1 < len(self.resets) and transfer[1] >= self.resets[epoch + 1].assert_cycle:
+                raise ValueError("command %d may be taken after a core reset" % index)
             kind, _, _ = decode_command(word)
             if kind == "frame_end":
                 accept = (max(transfer[0] + ACCEPT_DELAY, ready[0]),
                           max(transfer[1] + ACCEPT_DELAY, ready[1]))
                 marker = Marker(index, (low, high), accept)
+                if self.cut and epoch + 1 < len(self.resets) and accept[1] >= self.resets[epoch + 1].assert_cycle:
+                    raise ValueError("marker %d may be accepted after a core reset" % index)
                 marker.transfer = transfer
                 marker.epoch = epoch
                 self.markers.append(marker)
@@ -442,8 +452,9 @@ class TopModel:
         free_early = {}
         for cycle in range(horizon):
             if cycle in resets:
-                if streams["least"][1]:
+                if streams["least"][1] and not self.cut:
                     raise ValueError("core reset at cycle %d while a record may be sent" % cycle)
+                self.cuts.append((len(self.record_done), sum(decisions.values())))
                 reserved = 0
                 streams = {"least": [0, []], "most": [0, []]}
             for edge, epoch, marker in events.get(cycle, []):

@@ -21,7 +21,17 @@ module pcc_tb;
   localparam int QUIET_CYCLES = 2400;
   localparam int TAIL_CYCLES = 200;
   localparam int ERROR_LIMIT = 8;
+  localparam int LEAST_SPACING = 2064;
+  localparam int ACCEPT_DELAY = 2;
   localparam real LONGEST_RUN_NS = 5.0e6;
+
+  // RESULT TIMING
+  localparam int HEADER_WRITE_DELAY = 2;
+  localparam int PIXEL_WRITE_DELAY = 284;
+  localparam int PIXEL_WORDS = 64;
+  localparam int BUFFER_WORDS = RING_WORDS / 2;
+  localparam int BEAT_DELAY = 4;
+  localparam int DUE_SLOTS = 8;
 
   // PORTS
   logic core_clk;
@@ -105,6 +115,7 @@ module pcc_tb;
   logic print_figures;
   logic check_latency;
   logic toggle_ready;
+  logic check_timing;
   logic [31:0] random_state;
 
   // BENCH STATE
@@ -117,6 +128,7 @@ module pcc_tb;
   int lane_hold [LANES];
   int core_assertions;
   int core_assertions_seen;
+  int cut_count;
   real stall_start_ns [EVENT_LINES];
   real stall_end_ns [EVENT_LINES];
   int stall_count;
@@ -147,6 +159,17 @@ module pcc_tb;
   int last_record_cycle;
   int latency_worst;
   int latencies;
+
+  int accept_cycle [FRAME_NUMBERS];
+  int write_cycle [FRAME_NUMBERS][RECORD_WORDS];
+  int header_record;
+  int pixel_record;
+  int pixel_order;
+  int read_record;
+  int read_beat;
+  int beat_due [DUE_SLOTS];
+  int due_first;
+  int due_count;
 
   int lane_position [LANES];
   longint lane_words [LANES];
@@ -268,7 +291,9 @@ module pcc_tb;
     print_figures = flags[0];
     check_latency = flags[1];
     toggle_ready = flags[2];
+    check_timing = flags[3];
     random_state = {flags[31:16], 16'h5A3C} ^ 32'h9E37_0000;
+    cut_count = (parameter_count > 6) ? parameter_count - 6 : 0;
 
     for (int n = 0; n < LANES; n++) begin
       lane_count[n] = 0;
@@ -299,6 +324,8 @@ module pcc_tb;
       if (lane_count[n] == LANE_LINES)
         report_error($sformatf("lane%0d.hex has no terminator", n));
     end
+    if (check_timing && toggle_ready)
+      report_error("params.hex asks for the result timing check with res_ready toggled");
     if (command_count == COMMAND_LINES)
       report_error("cmd.hex has no terminator");
     if (event_count == EVENT_LINES)
@@ -361,6 +388,8 @@ module pcc_tb;
         report_error($sformatf("events.hex line %0d is not an event: %h", i, event_lines[i]));
       if (real'(event_lines[i][31:0]) + real'(event_lines[i][55:32]) > events_end_ns)
         events_end_ns = real'(event_lines[i][31:0]) + real'(event_lines[i][55:32]);
+      if (check_timing && kind != 4'd2)
+        report_error($sformatf("events.hex line %0d: the result timing check takes no core reset or stall", i));
       if (kind == 4'd3) begin
         stall_start_ns[stall_count] = real'(event_lines[i][31:0]);
         stall_end_ns[stall_count] = real'(event_lines[i][31:0]) + real'(event_lines[i][55:32]);
@@ -422,12 +451,116 @@ module pcc_tb;
     end
   endtask
 
+  // RING SCHEDULE
+  function automatic int ring_buffer(int record, int word);
+    return ((record * RECORD_WORDS + word) % RING_WORDS) / BUFFER_WORDS;
+  endfunction
+
+  // Pixel words are written as own-peak words of partitions 0 to 3, then foreign words.
+  function automatic int pixel_word(int order);
+    return 1 + 8 * (order / 8) + 2 * (order % 4) + (order % 8) / 4;
+  endfunction
+
+  function automatic int pixel_write_cycle(int record, int order);
+    return accept_cycle[record] + PIXEL_WRITE_DELAY + BINS * (order / 8) + order % 8;
+  endfunction
+
+  task automatic take_marker();
+    if (frame_end_count >= FRAME_NUMBERS)
+      report_error("the result timing check follows at most 256 records");
+    else if (frame_end_count > 0 && offer_start_cycle - frame_end_cycle[frame_end_count - 1] < LEAST_SPACING)
+      report_error($sformatf("end marker %0d comes %0d cycles after the last, so its acceptance is unknown",
+                             frame_end_count, offer_start_cycle - frame_end_cycle[frame_end_count - 1]));
+    else
+      accept_cycle[frame_end_count] = offer_start_cycle + ACCEPT_DELAY;
+  endtask
+
+  // One cycle of the buffer ports: a header or a pixel word written, then a beat read.
+  task automatic schedule_cycle(int c);
+    logic writing;
+    int write_buffer;
+    int word;
+    writing = 1'b0;
+    write_buffer = 0;
+    if (header_record < frame_end_count && accept_cycle[header_record] + HEADER_WRITE_DELAY == c) begin
+      write_cycle[header_record][0] = c;
+      write_buffer = ring_buffer(header_record, 0);
+      writing = 1'b1;
+      header_record++;
+    end
+    else if (pixel_record < header_record && pixel_write_cycle(pixel_record, pixel_order) <= c) begin
+      word = pixel_word(pixel_order);
+      write_cycle[pixel_record][word] = c;
+      write_buffer = ring_buffer(pixel_record, word);
+      writing = 1'b1;
+      pixel_order++;
+      if (pixel_order == PIXEL_WORDS) begin
+        pixel_order = 0;
+        pixel_record++;
+      end
+    end
+
+    if (read_record < header_record) begin
+      word = read_beat / 2;
+      if (write_cycle[read_record][word] >= 0 && write_cycle[read_record][word] < c
+          && !(writing && write_buffer == ring_buffer(read_record, word))) begin
+        if (due_count == DUE_SLOTS)
+          report_error("more beats read than the port has taken");
+        else begin
+          beat_due[(due_first + due_count) % DUE_SLOTS] = c + BEAT_DELAY;
+          due_count++;
+        end
+        read_beat++;
+        if (read_beat == RECORD_BEATS) begin
+          read_beat = 0;
+          read_record++;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_beat_cycle(int at_cycle);
+    if (due_count == 0)
+      report_error($sformatf("record %0d beat %0d left with no read due for it", record_index, beat_index));
+    else begin
+      if (at_cycle != beat_due[due_first])
+        report_error($sformatf("record %0d beat %0d left in cycle %0d, due in cycle %0d", record_index, beat_index,
+                               at_cycle, beat_due[due_first]));
+      due_first = (due_first + 1) % DUE_SLOTS;
+      due_count--;
+    end
+  endtask
+
+  // RECORDS CUT BY A CORE RESET
+  // Parameters from the seventh on give, for each core reset of events.hex in turn, the
+  // records finished by it (bits 31:16) and the records kept before it (bits 15:0). The
+  // reset drops every kept record that the port has not finished.
+  task automatic cut_records(int reset);
+    int whole;
+    int kept;
+    if (reset >= cut_count) begin
+      report_error($sformatf("core reset %0d has no parameter word for the records it cuts", reset));
+      return;
+    end
+    whole = int'(parameters[6 + reset][31:16]);
+    kept = int'(parameters[6 + reset][15:0]);
+    if (record_index < whole)
+      report_error($sformatf("core reset %0d came after %0d whole records, not the %0d finished by then", reset,
+                             record_index, whole));
+    if (record_index > kept || (record_index == kept && beat_index != 0))
+      report_error($sformatf("core reset %0d came in record %0d beat %0d, past the %0d records kept before it",
+                             reset, record_index, beat_index, kept));
+    record_index = kept;
+  endtask
+
   // RESULT BEATS
   task automatic take_beat(int at_cycle);
     int word;
     logic [63:0] got;
     int frame;
     int latency;
+    if (check_timing)
+      check_beat_cycle(at_cycle);
     if (record_index >= record_count) begin
       report_error($sformatf("beat %0d of an extra record %0d (%0d expected): %h", beat_index, record_index,
                              record_count, res_data));
@@ -526,7 +659,9 @@ module pcc_tb;
     if (core_assertions != core_assertions_seen) begin
       core_assertions_seen = core_assertions;
       held_watch = 1'b0;
-      if (beat_index != 0)
+      if (cut_count > 0)
+        cut_records(core_assertions_seen - 1);
+      else if (beat_index != 0)
         report_error($sformatf("a core reset cut record %0d at beat %0d", record_index, beat_index));
       beat_index = 0;
       frame_end_count = 0;
@@ -572,6 +707,8 @@ module pcc_tb;
                                    command_index, c - drive_release_cycle));
         end
         if (command_lines[command_index][31:28] == OPCODE_FRAME_END) begin
+          if (check_timing)
+            take_marker();
           frame_end_cycle[frame_end_count % FRAME_NUMBERS] = offer_start_cycle;
           frame_end_count++;
           last_frame_end_cycle = c;
@@ -582,6 +719,8 @@ module pcc_tb;
       if (held_watch && (!res_valid || res_data != held_data || res_last != held_last))
         report_error($sformatf("beat %0d of record %0d changed or was withdrawn while res_ready was low", beat_index,
                                record_index));
+      if (check_timing)
+        schedule_cycle(c);
       if (res_valid && res_ready)
         take_beat(c);
     end
@@ -663,6 +802,19 @@ module pcc_tb;
     last_record_cycle = 0;
     latency_worst = 0;
     latencies = 0;
+    foreach (accept_cycle[i])
+      accept_cycle[i] = 0;
+    foreach (write_cycle[i, j])
+      write_cycle[i][j] = -1;
+    header_record = 0;
+    pixel_record = 0;
+    pixel_order = 0;
+    read_record = 0;
+    read_beat = 0;
+    foreach (beat_due[i])
+      beat_due[i] = 0;
+    due_first = 0;
+    due_count = 0;
     for (int n = 0; n < LANES; n++) begin
       lane_hold[n] = 1;
       lane_position[n] = 0;
