@@ -26,6 +26,14 @@ puts [format "ECO before wns_slow %.3f hold_slow %.3f hold_fast %.3f" [sta::wors
 
 # REPAIR
 # Only new and resized cells move.
+proc net_pins {net} {
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
 set locked {}
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -33,6 +41,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    }
+}
+set nets_before {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] [net_pins $net]
     }
 }
 global_route -start_incremental
@@ -61,9 +75,45 @@ if {$source eq "5_route"} {
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent $hold_buffer_percent
 
 # ELECTRICAL LIMITS
+# The driver of each net with a pin over the limit of the given check, by instance name, and the
+# number of violating lines. A violating line that names no instance pin stops the stage.
+proc limit_violators {check} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    set lines 0
+    foreach line [split $text \n] {
+        if {![string match {*(VIOLATED)} $line]} continue
+        incr lines
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+            if {[regexp {^(\S+)\s} $line -> port] && [$block findBTerm $port] ne "NULL"} continue
+            error "limit_violators: unparsed line '$line'"
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "limit_violators: no instance $inst_name"
+        }
+        set output [$inst findITerm $pin_name]
+        if {![$output isOutputSignal]} {
+            foreach other [[$output getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set output $other
+                }
+            }
+        }
+        # Clock nets belong to the tree.
+        if {[[$output getNet] getSigType] eq "CLOCK"} continue
+        dict set drivers [[$output getInst] getName] $output
+    }
+    return [list $lines $drivers]
+}
+
 # repair_design finds no estimate for the extracted nets here and leaves a few pins over their slew
 # limit, each behind a small driver. In the second round each such driver moves up one drive
-# strength, in up to three passes.
+# strength, or gets a buffer beside it where none is stronger, once. A driver that a pass has
+# mended, and a buffer that it added, are left alone in later passes.
 proc next_drive {master} {
     if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
         return ""
@@ -80,44 +130,29 @@ proc next_drive {master} {
 proc upsize_violators {} {
     set block [ord::get_db_block]
     set added 0
+    set mended {}
     for {set pass 1} {$pass <= 3} {incr pass} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -violators
-        set text [sta::redirect_string_end]
-        set drivers {}
-        foreach line [split $text \n] {
-            if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-            if {$inst eq "NULL"} {
-                error "upsize_violators: no instance $inst_name"
-            }
-            set output [$inst findITerm $pin_name]
-            if {![$output isOutputSignal]} {
-                foreach other [[$output getNet] getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set output $other
-                    }
-                }
-            }
-            # Clock nets belong to the tree, whose root buffers have no larger size.
-            if {![[[$output getInst] getMaster] isBlock] && [[$output getNet] getSigType] ne "CLOCK"} {
-                dict set drivers [[$output getInst] getName] $output
-            }
-        }
-        if {![dict size $drivers]} break
+        lassign [limit_violators max_slew] lines drivers
         set count 0
+        set skipped 0
         dict for {name output} $drivers {
+            if {[dict exists $mended $name]} {
+                incr skipped
+                continue
+            }
+            dict set mended $name 1
             set inst [$output getInst]
+            if {[[$inst getMaster] isBlock]} continue
             set master [next_drive [[$inst getMaster] getName]]
             if {$master ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
                 incr count
                 continue
             }
-            # With no stronger cell, a buffer beside the driver takes over its loads.
             set net [$output getNet]
             if {[llength [$net getBTerms]]} continue
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_drive_buffer] eco_drive_[incr added]]
+            dict set mended [$buffer getName] 1
             set driven [odb::dbNet_create $block eco_drive_${added}_net]
             foreach load [$net getITerms] {
                 if {$load ne $output} {
@@ -131,40 +166,30 @@ proc upsize_violators {} {
             $buffer setPlacementStatus PLACED
             incr count
         }
-        puts "ECO pass $pass: [dict size $drivers] drivers at a slew limit, $count upsized or buffered"
+        puts "ECO pass $pass: $lines pins over the slew limit, [dict size $drivers] drivers, $count upsized or buffered, $skipped mended before"
         if {!$count} break
     }
 }
 
 # A data net's capacitance limit is the Liberty default of 300 fF whatever drives it, so a net over
 # it is split: a buffer at the centroid of the farther half of its loads takes them over. Antenna
-# diodes added after routing also count, hence the 5% margin. Clock nets belong to the tree. The
-# split is timed only by the next extraction, so it mends a handful of nets and leaves more than
-# that to the stage before.
+# diodes added after routing also count, hence the 5% margin. The split is timed only by the next
+# extraction, so it mends a handful of nets and leaves more than that to the stage before.
 set eco_split_limit 20
 
 proc split_heavy_nets {} {
     set block [ord::get_db_block]
     set_max_capacitance 0.285 [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set violators [regexp -all -line {\(VIOLATED\)$} $text]
-    if {$violators > $::eco_split_limit} {
-        puts "ECO $violators pins within 5% of the capacitance limit, more than $::eco_split_limit: none split"
+    lassign [limit_violators max_capacitance] lines drivers
+    if {$lines > $::eco_split_limit} {
+        puts "ECO $lines pins within 5% of the capacitance limit, more than $::eco_split_limit: none split"
         return
     }
     set count 0
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL"} {
-            error "split_heavy_nets: no instance $inst_name"
-        }
-        set output [$inst findITerm $pin_name]
+    dict for {name output} $drivers {
         set net [$output getNet]
-        if {![$output isOutputSignal] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
-        lassign [$inst getLocation] driver_x driver_y
+        if {[llength [$net getBTerms]]} continue
+        lassign [[$output getInst] getLocation] driver_x driver_y
         set keyed {}
         foreach load [$net getITerms] {
             if {$load eq $output} continue
@@ -210,7 +235,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 # The router keeps a net's old wire when one of its pins moves or changes, and then stops on the
-# wire's diagonal to the new pin, so every net of a new, moved or resized cell loses its wire.
+# wire's diagonal to the new pin, so every net of a new, moved or resized cell loses its wire. Nets
+# whose pins changed with no cell moving, such as the input net of a removed buffer, keep theirs
+# and are rerouted by the incremental global route. Both kinds count as changed.
+set changed {}
 set cleared 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -218,6 +246,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set changed [$net getName] 1
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -225,7 +254,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-puts "ECO cleared the wires of $cleared nets"
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]} {
+        dict set changed [$net getName] 1
+    }
+}
+puts "ECO [dict size $changed] nets changed, the wires of $cleared cleared"
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
 # ROUTE

@@ -14,7 +14,7 @@ stitch_scan_chains $scan_chains $scan_exclude
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}$place_repair_options
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 detailed_placement

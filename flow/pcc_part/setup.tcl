@@ -50,4 +50,5 @@ set scan_exclude {}
 
 # PLACEMENT
 set place_density 0.62
+set place_repair_options {}
 set signal_layers Metal2-Metal5

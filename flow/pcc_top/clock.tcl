@@ -178,13 +178,47 @@ proc split_core_clock {} {
     set net [add_tree_buffer $::trunk_buffer clock_north $split $mux_x [expr {$mux_y - [um 30]}]]
     move_loads $north $net
     set ::own_leaf_roots [list $net]
+    # Each channel trunk ends in the south strip and drives the strip's sinks. Sinks in the channel
+    # itself hang from a tap beside the trunk buffer nearest their middle: under one root with the
+    # strip, the builder's buffers could only stand in the channel, far above the strip (R13).
     set south_y [expr {$partition_bottom - [um 20]}]
+    set ::channel_x $channels
+    set ::south_y $south_y
+    set ::trunk_y $trunk_y
     dict for {index sinks} $channel_sinks {
         set x [lindex $channels $index]
+        set south {}
+        set inside {}
+        foreach iterm $sinks {
+            lassign [iterm_center $iterm] sink_x sink_y
+            if {$sink_y < $partition_bottom} {
+                lappend south $iterm
+            } else {
+                lappend inside $iterm
+            }
+        }
         set trunk [add_trunk clock_channel${index}_trunk $split [list $mux_x $mux_y $mux_x $trunk_y $x $trunk_y $x $south_y]]
-        move_loads $sinks $trunk
+        move_loads $south $trunk
         lappend ::own_leaf_roots $trunk
-        puts [format "CLOCK channel %d at x %.1f um: %d sinks" $index [expr {$x / 1000.0}] [llength $sinks]]
+        if {[llength $inside]} {
+            set middle [expr {[tcl::mathop::+ {*}[lmap iterm $inside {lindex [iterm_center $iterm] 1}]] / [llength $inside]}]
+            set best ""
+            set best_distance 1e30
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {![string match clock_channel${index}_trunk_* [$inst getName]]} continue
+                lassign [$inst getLocation] buffer_x buffer_y
+                if {abs($buffer_x - $x) < [um 20] && abs($buffer_y - $middle) < $best_distance} {
+                    set best $inst
+                    set best_distance [expr {abs($buffer_y - $middle)}]
+                }
+            }
+            lassign [$best getLocation] buffer_x buffer_y
+            set tap [add_tree_buffer $::trunk_buffer clock_channel${index}_tap [[$best findITerm X] getNet] $buffer_x [expr {$buffer_y + [um 5]}]]
+            move_loads $inside $tap
+            lappend ::own_leaf_roots $tap
+        }
+        puts [format "CLOCK channel %d at x %.1f um: %d sinks in the south strip, %d in the channel" \
+            $index [expr {$x / 1000.0}] [llength $south] [llength $inside]]
     }
     puts "CLOCK north strip [llength $north] sinks, partitions [llength $partition_pins] pins"
 }
@@ -195,6 +229,7 @@ if {[info commands ::stock_clock_tree_synthesis] eq "" && [info commands ::clock
     rename ::clock_tree_synthesis ::stock_clock_tree_synthesis
 }
 proc clock_tree_synthesis {args} {
+    release_read_registers
     split_core_clock
     set block [ord::get_db_block]
     set nets [lmap net $::own_leaf_roots {$net getName}]
@@ -202,6 +237,16 @@ proc clock_tree_synthesis {args} {
         lappend nets [[[[$block findInst $name] findITerm X] getNet] getName]
     }
     stock_clock_tree_synthesis {*}$args -clk_nets $nets
+}
+
+# The floorplan holds the result buffers' read registers under their pins until the tree is built.
+proc release_read_registers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # Detach the SRAM clock pins and return {iterm net ...} for hang_sram_clocks.
@@ -595,10 +640,160 @@ proc trim_clock_skew {} {
         if {!$inserted} break
     }
 
+    balance_scan_clock
+
     # Port budgets count from the registers' mean arrival, which the trim has moved.
     read_constraints
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+}
+
+# SCAN CLOCK
+# In shift, scan_clk reaches the top's own registers through the core clock's mux, delay chain and
+# trunks, but reached each lane's registers through the lane's mux and its short tree, about 2.3 ns
+# earlier at slow (R13). The lane muxes therefore take scan_clk from a trunk of their own, with a
+# chain of the delay chain's buffers ahead of each mux, grown until the lane's registers meet the
+# own registers' mean arrival in shift at slow. Functional clocks do not pass these cells.
+set scan_clock_rounds 8
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set out [tree_output $iterm]
+        if {$out ne "NULL"} {
+            lappend sinks {*}[tree_sinks $out]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms corner} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set arrival [iterm_arrival $iterm $corner]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "mean_arrival: no clocked pin among [llength $iterms]"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc balance_scan_clock {} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+        set port_buffer [$iterm getInst]
+    }
+    set scan_net [[$port_buffer findITerm X] getNet]
+    lassign [$port_buffer getLocation] port_x port_y
+    set reached [clock_tree_nets $scan_net]
+    $scan_net setDoNotTouch 0
+
+    # Trunks
+    set chains {}
+    set cells {}
+    foreach name $::lane_muxes lane {0 1 2 3} {
+        set mux [$block findInst $name]
+        set input ""
+        foreach iterm [$mux getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $reached [$iterm getNet]] >= 0} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            error "balance_scan_clock: $name does not take scan_clk"
+        }
+        lassign [iterm_center $input] mux_x mux_y
+        set channel [lindex $::channel_x 0]
+        foreach x $::channel_x {
+            if {abs($x - $mux_x) < abs($channel - $mux_x)} {
+                set channel $x
+            }
+        }
+        set net [add_trunk scan_clock_lane${lane}_trunk $scan_net \
+            [list $port_x $port_y $port_x $::trunk_y $channel $::trunk_y $channel $::south_y $mux_x $::south_y]]
+        set net [add_tree_buffer $::delay_buffer scan_clock_lane${lane}_delay_0 $net $mux_x $mux_y]
+        $input disconnect
+        $input connect $net
+        dict set chains $lane [list $net $input 1]
+        dict set cells $lane $mux
+    }
+    # Buffers that placement put on the old branches now drive nothing.
+    foreach net [lreverse $reached] {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {!$loads && $driver ne "" && $net ne $scan_net} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Delay chains
+    # The session keeps its functional constraints, with scan_clk made a clock and the muxes set to it.
+    unset_case_analysis [get_ports scan_clk]
+    set_case_analysis 1 [get_ports test_mode]
+    create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+    for {set round 1} {$round <= $::scan_clock_rounds} {incr round} {
+        update_arrivals
+        lassign [own_range [own_sink_groups slow]] first last target
+        set added 0
+        set line {}
+        dict for {lane chain} $chains {
+            lassign $chain net input length
+            set mux [dict get $cells $lane]
+            set mean [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] slow]
+            lappend line [format "lane%d %.3f (%d cells)" $lane $mean $length]
+            set step [expr {int(($target - $mean) / 0.12)}]
+            if {$step < 1} continue
+            lassign [iterm_center $input] x y
+            for {set i 0} {$i < $step} {incr i} {
+                set net [add_tree_buffer $::delay_buffer scan_clock_lane${lane}_delay_$length $net $x $y]
+                incr length
+            }
+            $input disconnect
+            $input connect $net
+            dict set chains $lane [list $net $input $length]
+            incr added $step
+        }
+        puts [format "SKEW scan_clk round %d: own registers %.3f, %s" $round $target [join $line ", "]]
+        if {!$added} break
+    }
+    update_arrivals
+    set target_fast [lindex [own_range [own_sink_groups fast]] 2]
+    dict for {lane chain} $chains {
+        set mux [dict get $cells $lane]
+        puts [format "SKEW scan_clk fast: own registers %.3f, lane%d %.3f" $target_fast $lane \
+            [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] fast]]
+    }
+    delete_clock [get_clocks scan_clk]
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_clk]
+
+    # The functional mode holds scan_clk low, where repair would take these cells for data buffers.
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_clock_lane* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $names]
+    set_dont_touch [get_nets [lmap name $names {string cat $name _net}]]
+    $scan_net setDoNotTouch 1
 }
 
 # Every net of the clock tree below net.

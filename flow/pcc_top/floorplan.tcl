@@ -61,6 +61,59 @@ foreach {side pattern} $buffers {
     puts [format "MACRO %s %s at %.2f %.2f %s" $side [$inst getName] $x $sram_y $orientation]
 }
 
+# READ REGISTERS
+# Each buffer's read data goes straight into a register. Placed freely, some of those registers lay
+# far enough off to miss setup and load a data pin over its limit (R13), so they are packed under
+# the buffer's pins in the rows below its halo, each as near its pin as the row allows, and held
+# there until the clock tree.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set site [expr {round($site_um * $units)}]
+set core_x [[$block getCoreArea] xMin]
+foreach {side pattern} $buffers {
+    set inst [find_macro $sram $pattern]
+    set box [$inst getBBox]
+    set wanted {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && [[[$load getInst] getMaster] isSequential]} {
+                lappend wanted [list $pin_x [$load getInst]]
+            }
+        }
+    }
+    set band_top [expr {[$box yMin] - round(($macro_halo_um + 1.0) * $units)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $band_top && [$row_box yMin] >= $band_top - round($read_band_um * $units)
+            && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+            lappend rows [list [$row_box yMin] [$row getOrient]]
+        }
+    }
+    set ends [lrepeat [llength $rows] [$box xMin]]
+    foreach item [lsort -integer -index 0 $wanted] {
+        lassign $item pin_x register
+        set width [[$register getMaster] getWidth]
+        set best -1
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            set x [expr {max($pin_x - $width / 2, [lindex $ends $index])}]
+            set x [expr {$core_x + int(ceil(double($x - $core_x) / $site)) * $site}]
+            if {$best < 0 || abs($x - $pin_x) < abs($best_x - $pin_x)} {
+                set best $index
+                set best_x $x
+            }
+        }
+        lassign [lindex $rows $best] row_y orient
+        $register setOrient $orient
+        $register setLocation $best_x $row_y
+        $register setPlacementStatus FIRM
+        lset ends $best [expr {$best_x + $width}]
+    }
+    puts [format "MACRO %s %d read registers in %d rows under the pins" $side [llength $wanted] [llength $rows]]
+}
+
 # KEEP-OUTS
 cut_rows -halo_width_x $partition_halo_um -halo_width_y $partition_halo_um
 foreach inst [[ord::get_db_block] getInsts] {
@@ -90,6 +143,44 @@ foreach lane {0 1 2 3} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
+# PORT BUFFERS
+# buffer_ports skips ports under case analysis in the functional mode, which scan_clk and the
+# ports that meet a partition's scan pins are. They get their buffers here, and global placement
+# puts each beside its pin.
+set count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set partition 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "pcc_part"} {
+            set partition 1
+        }
+    }
+    if {!$partition && $name ni $port_buffer_ports} continue
+    # The port keeps its net, and the buffer takes the logic side onto a new one.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_[incr count]]
+    set inner [odb::dbNet_create $block port_buffer_${count}_net]
+    $inner setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    # scan_clk's branches are built with the clock tree, so placement leaves its net alone.
+    if {$name in $port_buffer_ports} {
+        $inner setDoNotTouch 1
+    }
+}
+puts "FLOORPLAN $count port buffers for ports under case analysis"
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -107,8 +198,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $rail_strap_width_um -pitch $rail_strap_pitch_um \
     -offset [expr {$rail_strap_pitch_um / 4}]
+# The TopMetal2 straps, one every half pitch, leave the buffers' south edge in the middle of a
+# gap. A strap along that edge would carry the core grid's stacks and the buffer grid's TopVia2
+# arrays side by side, whose cuts and TopMetal1 ends break the kit's spacing (R13).
+set buffer_edge_um [expr {$sram_y - $core_margin_y_um}]
+set half_pitch_um [expr {$top_strap_pitch_um / 2}]
+set top_strap_offset_um [expr {fmod($buffer_edge_um - $half_pitch_um / 2, $half_pitch_um) + $half_pitch_um}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width_um -pitch $top_strap_pitch_um \
-    -offset [expr {$top_strap_pitch_um / 4}] -extend_to_boundary
+    -offset $top_strap_offset_um -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 

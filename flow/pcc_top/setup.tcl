@@ -35,12 +35,17 @@ set buffers {
     east {ring\W.*buffer\W*1\W|buffer\W*\[?1\]?\W}
 }
 
+# Band under each result buffer's pins that holds its read registers
+set read_band_um 20.0
+
 # PINS
 set north_west_pins {scan_in[*] scan_out[*] cmd_valid cmd_ready cmd_data[*]}
 set north_east_pins {core_rst_n res_valid res_ready res_data[*] res_last scan_clk scan_en test_mode}
 set lane_pins {rx_clk@ rx_rst_n@ lane@_valid lane@_data[*]}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+set port_buffer_ports {scan_clk}
+set port_buffer_cell sg13g2_buf_4
 
 # POWER
 set rail_strap_width_um 2.0
@@ -68,4 +73,7 @@ set scan_exclude {(_sync|_reset)\.stage}
 
 # PLACEMENT
 set place_density 0.55
+# Long nets along the strips and down the channels route longer than the placement estimates, so
+# their repair leaves a margin under the capacitance and slew limits (R13).
+set place_repair_options {-slew_margin 20 -cap_margin 30}
 set signal_layers Metal2-TopMetal1
