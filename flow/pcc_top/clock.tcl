@@ -41,11 +41,11 @@ proc um {value} {
 }
 
 # A buffer of the given master that drives a new net from the input net, placed at x y.
-proc add_tree_buffer {master name input x y} {
+proc add_tree_buffer {master name input x y {type CLOCK}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [odb_master $master] $name]
     set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
+    $out setSigType $type
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $out
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -62,7 +62,10 @@ proc move_loads {iterms net} {
 
 # Buffers along a path of points {x y ...}, one every trunk_step_um or less, the last at its end.
 # Returns the net that the last one drives.
-proc add_trunk {prefix input points} {
+proc add_trunk {prefix input points {master ""} {type CLOCK}} {
+    if {$master eq ""} {
+        set master $::trunk_buffer
+    }
     set length 0
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
         set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -71,9 +74,29 @@ proc add_trunk {prefix input points} {
     set net $input
     for {set step 1} {$step <= $steps} {incr step} {
         lassign [path_point $points [expr {double($length) * $step / $steps}]] x y
-        set net [add_tree_buffer $::trunk_buffer ${prefix}_$step $net $x $y]
+        set net [add_tree_buffer $master ${prefix}_$step $net $x $y $type]
     }
     return $net
+}
+
+# A path from x0 y0 to x1 y1 that keeps off the partitions: along the north strip, down the
+# channel nearest the southern end and along the south strip.
+proc strip_path {x0 y0 x1 y1} {
+    if {$y0 < $y1} {
+        set points [strip_path $x1 $y1 $x0 $y0]
+        set reversed {}
+        foreach {x y} [lreverse $points] {
+            lappend reversed $y $x
+        }
+        return $reversed
+    }
+    set channel [lindex $::channel_x 0]
+    foreach x $::channel_x {
+        if {abs($x - $x1) < abs($channel - $x1)} {
+            set channel $x
+        }
+    }
+    return [list $x0 $y0 $x0 $::trunk_y $channel $::trunk_y $channel $::south_y $x1 $::south_y $x1 $y1]
 }
 
 proc path_point {points distance} {
@@ -648,6 +671,83 @@ proc trim_clock_skew {} {
     unset_case_analysis [get_ports test_mode]
 }
 
+# Mean arrival of each lane's core_clk registers, the partners of its crossings, by lane.
+proc partner_arrivals {corner} {
+    set arrivals {}
+    foreach group [own_sink_groups $corner] {
+        foreach sink [lindex $group 3] {
+            lassign $sink iterm arrival
+            if {[regexp {^u_lane(\d+)\.} [[$iterm getInst] getName] -> lane]} {
+                dict lappend arrivals $lane $arrival
+            }
+        }
+    }
+    set means {}
+    foreach lane {0 1 2 3} {
+        if {![dict exists $arrivals $lane]} {
+            error "partner_arrivals: lane $lane has no core_clk register"
+        }
+        set values [dict get $arrivals $lane]
+        dict set means $lane [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+# The lane chains' scan ports lie on the north edge and their flops in the south strip. Held
+# constant in the functional mode, those nets get no repair, so each is buffered along the strips
+# and a channel here. The shift budget of 10 ns covers the buffers.
+set scan_port_buffer sg13g2_buf_4
+set scan_port_reach_um 400.0
+
+proc buffer_lane_scan_ports {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach {scan_in scan_out mux} $::scan_chains {
+        if {![string match u_rx_clock_mux* $mux]} continue
+        foreach port [list $scan_in $scan_out] {
+            set net [[$block findBTerm $port] getNet]
+            # Through the port's own buffer or delay cell, to the net that spans the strips. On the
+            # way out only the branch towards the port moves.
+            set toward ""
+            for {set hop 0} {$hop < 3} {incr hop} {
+                set next ""
+                set inputs [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+                    if {[string match scan_in* $port] && [$iterm isInputSignal] && $inputs == 1} {
+                        set next [[$inst findITerm X] getNet]
+                    } elseif {[string match scan_out* $port] && [$iterm isOutputSignal]} {
+                        set toward [$inst findITerm A]
+                        set next [$toward getNet]
+                    }
+                }
+                if {$next eq ""} break
+                set net $next
+            }
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {$toward eq "" || $iterm eq $toward} {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || [llength $loads] != 1} {
+                error "buffer_lane_scan_ports: $port does not end on a net from one driver to one load"
+            }
+            lassign [iterm_center $driver] x0 y0
+            lassign [iterm_center [lindex $loads 0]] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) < [um $::scan_port_reach_um]} continue
+            set name scan_port_[incr count]
+            set out [add_trunk $name $net [strip_path $x0 $y0 $x1 $y1] $::scan_port_buffer SIGNAL]
+            move_loads $loads $out
+        }
+    }
+    puts "SKEW $count scan port nets of the lane chains buffered"
+}
+
 # SCAN CLOCK
 # In shift, scan_clk reaches the top's own registers through the core clock's mux, delay chain and
 # trunks, but reached each lane's registers through the lane's mux and its short tree, about 2.3 ns
@@ -750,14 +850,15 @@ proc balance_scan_clock {} {
     set_propagated_clock [get_clocks scan_clk]
     for {set round 1} {$round <= $::scan_clock_rounds} {incr round} {
         update_arrivals
-        lassign [own_range [own_sink_groups slow]] first last target
+        set targets [partner_arrivals slow]
         set added 0
         set line {}
         dict for {lane chain} $chains {
             lassign $chain net input length
             set mux [dict get $cells $lane]
             set mean [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] slow]
-            lappend line [format "lane%d %.3f (%d cells)" $lane $mean $length]
+            set target [dict get $targets $lane]
+            lappend line [format "lane%d %.3f against %.3f (%d cells)" $lane $mean $target $length]
             set step [expr {int(($target - $mean) / 0.12)}]
             if {$step < 1} continue
             lassign [iterm_center $input] x y
@@ -770,24 +871,27 @@ proc balance_scan_clock {} {
             dict set chains $lane [list $net $input $length]
             incr added $step
         }
-        puts [format "SKEW scan_clk round %d: own registers %.3f, %s" $round $target [join $line ", "]]
+        puts [format "SKEW scan_clk round %d: %s" $round [join $line ", "]]
         if {!$added} break
     }
     update_arrivals
-    set target_fast [lindex [own_range [own_sink_groups fast]] 2]
+    set targets [partner_arrivals fast]
     dict for {lane chain} $chains {
         set mux [dict get $cells $lane]
-        puts [format "SKEW scan_clk fast: own registers %.3f, lane%d %.3f" $target_fast $lane \
-            [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] fast]]
+        puts [format "SKEW scan_clk fast: lane%d %.3f against %.3f" $lane \
+            [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] fast] [dict get $targets $lane]]
     }
+    buffer_lane_scan_ports
     delete_clock [get_clocks scan_clk]
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_clk]
 
     # The functional mode holds scan_clk low, where repair would take these cells for data buffers.
+    # Their supply pins are joined first, since global_connect leaves dont_touch cells alone.
+    global_connect
     set names {}
     foreach inst [$block getInsts] {
-        if {[string match scan_clock_lane* [$inst getName]]} {
+        if {[regexp {^scan_(clock_lane|port_)} [$inst getName]]} {
             lappend names [$inst getName]
         }
     }

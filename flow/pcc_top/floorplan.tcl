@@ -116,6 +116,22 @@ foreach {side pattern} $buffers {
 
 # KEEP-OUTS
 cut_rows -halo_width_x $partition_halo_um -halo_width_y $partition_halo_um
+# The channels and side margins beside the partitions carry the wires between the strips. Global
+# placement put registers there whose outputs then ran the length of a channel, over the
+# capacitance limit and short of setup. Soft blockages keep it out, and leave the channels to clock
+# trunks and the buffers that repair adds.
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+    set part_box $box
+}
+lappend edges [$core xMax]
+foreach {x0 x1} $edges {
+    set blockage [odb::dbBlockage_create $block $x0 [$part_box yMin] $x1 [$part_box yMax]]
+    $blockage setSoft
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $sram} {
         set box [$inst getBBox]
@@ -129,7 +145,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # core_clk enters at the north centre, the streams lie either side of it between the buffers,
 # and each lane's pins lie under its partition.
 set pin_y [expr {$die_height_um}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_um $die_height_um] -pin_size {0.3 1.0}
+# place_pin centres the pin on its location, so it stands half its length inside the edge.
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_um [expr {$die_height_um - 0.5}]] \
+    -pin_size {0.3 1.0}
 set half [expr {$buffer_gap_um / 2 - 10.0}]
 set_io_pin_constraint -pin_names [ordered_ports $north_west_pins] \
     -region top:[expr {$centre_um - $half}]-[expr {$centre_um - 5.0}] -group -order
