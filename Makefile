@@ -74,9 +74,9 @@ early-part: $(PART)/3_place.odb
 ci-part: place-part check-floorplan-part check-timing-part
 
 # TOP
-# The routed partition's views once they exist, else the placed partition's abstract. The top is
-# laid out and timed with them from the floorplan on, and new views rebuild every stage.
-PARTITION_VIEWS ?= $(if $(wildcard $(PART)/views/pcc_part_fast.lib),$(PART)/views,$(PART)/abstract)
+# The routed partition's views. The top is laid out and timed with them from the floorplan on, so
+# a clean build routes the partition first, and new views rebuild every stage of the top.
+PARTITION_VIEWS ?= $(PART)/views
 TOP_VIEWS := $(addprefix $(PARTITION_VIEWS)/,pcc_part.lef pcc_part_slow.lib pcc_part_fast.lib)
 
 synth-top: $(TOP)/1_synth.v
@@ -130,3 +130,4 @@ include flow/backend.mk
 include flow/top_backend.mk
 include ci.mk
 include signoff.mk
+include flow/views.mk

@@ -37,6 +37,8 @@ $(PART)/6_final.gds: $(PART)/final.hash $(PART)/5_eco2.odb
 	BLOCK=pcc_part $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(PART)/logs/6_final.log | $(STAGE_LINES)
 
 # One session for each corner: with several loaded, every view would get the slow clock-to-output.
+# The Liberty views come with the LEF.
+$(PART)/views/pcc_part_%.lib: $(PART)/views/pcc_part.lef ;
 $(PART)/views/pcc_part.lef: $(PART)/final.hash $(PART)/6_final.gds
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
