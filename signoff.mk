@@ -42,7 +42,7 @@ check-xcheck:
 check-scan: build/scan.chains
 	scripts/scan_check build/scan.chains pcc_top $(TOP_FINAL) $(PART_FINAL)
 check-clock:
-	for corner in slow fast; do CORNER=$$corner $(FLAT_ENV) sta -no_init -exit scripts/clock_report.tcl || exit 1; done
+	$(FLAT_ENV) sta -no_init -exit scripts/clock_report.tcl
 check-flat:
 	$(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl
 check-lanes:

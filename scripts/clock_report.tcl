@@ -2,6 +2,7 @@ source [file dirname [info script]]/lib/levels.tcl
 
 set insertion_limit 5.1
 set skew_limit 0.7
+set rows {}
 
 proc clock_report {} {
     set corner [levels::corner]
@@ -10,67 +11,64 @@ proc clock_report {} {
     set pin_arrival [levels::port_arrival core_clk]
 
     # SINKS
-    # Every flop and SRAM clock pin on core_clk, and the pins of hardened blocks at a top alone.
+    # Every flop and SRAM clock pin on core_clk, by partition copy, then the level's own flops and
+    # SRAMs, with the hardened blocks' pins at a top alone.
     set groups {}
-    set arrivals {}
     foreach pin [levels::clock_sinks core_clk] {
         set name [get_full_name $pin]
-        set arrival [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
+        set late [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
         set early [expr {[get_property $pin arrival_min_rise] - $pin_arrival}]
         if {[regexp {^(u_part[0-9]+)/} $name -> instance]} {
             set group $instance
+        } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set group $levels::design/SRAMs
         } else {
-            set group $levels::design
+            set group $levels::design/flops
         }
-        dict lappend groups $group [list $arrival $early $name]
-        lappend arrivals $arrival
+        dict lappend groups $group [list $late $early $name]
     }
-    if {![llength $arrivals]} {
+    if {![dict size $groups]} {
         error "no flop or SRAM clock pin on core_clk"
     }
     set hardened [levels::hardened_instances]
 
     # INSERTION
     set failures 0
-    puts [format "CLOCK %-8s %6s %9s %9s %9s  %s" group sinks min_ns mean_ns max_ns "latest sink"]
+    set late {}
+    set early {}
     foreach group [lsort [dict keys $groups]] {
         set members [lsort -real -index 0 [dict get $groups $group]]
-        set sum 0.0
         foreach member $members {
-            set sum [expr {$sum + [lindex $member 0]}]
+            lappend late [lindex $member 0]
+            lappend early [lindex $member 1]
         }
-        set latest [lindex $members end]
-        set worst [lindex $latest 0]
-        puts [format "CLOCK %-8s %6d %9.3f %9.3f %9.3f  %s" $group [llength $members] \
-            [lindex $members 0 0] [expr {$sum / [llength $members]}] $worst [lindex $latest 2]]
+        lassign [lindex $members end] worst - latest
+        set row [format "CLOCK ROW %s %s %d %.3f %.3f %s" $corner $group [llength $members] [lindex $members 0 0] $worst $latest]
+        puts $row
+        lappend ::rows $row
         if {$worst > $::insertion_limit} {
-            puts [format "CLOCK FAIL insertion %s %.3f ns over %.1f ns" $group $worst $::insertion_limit]
+            puts [format "CLOCK FAIL insertion %s %.3f ns over %.1f ns at %s" $group $worst $::insertion_limit $corner]
             incr failures
         }
     }
     foreach instance $hardened {
         set pin [get_pins $instance/core_clk]
         set arrival [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
-        puts [format "CLOCK %-8s block pin %.3f ns, insertion inside the block not seen at this level" $instance $arrival]
+        puts [format "CLOCK %s block pin %.3f ns at %s, insertion inside the block not seen at this level" $instance $arrival $corner]
     }
 
     # SKEW
     # Skew is the spread of the late arrivals over the whole block, and of the early ones.
-    set late [lsort -real $arrivals]
-    set early {}
-    dict for {group members} $groups {
-        foreach member $members {
-            lappend early [lindex $member 1]
-        }
-    }
+    set late [lsort -real $late]
     set early [lsort -real $early]
     set late_skew [expr {[lindex $late end] - [lindex $late 0]}]
     set early_skew [expr {[lindex $early end] - [lindex $early 0]}]
     set skew [expr {max($late_skew, $early_skew)}]
-    puts [format "CLOCK skew %.3f ns over %d sinks (late %.3f, early %.3f), limit %.1f ns" \
-        $skew [llength $late] $late_skew $early_skew $::skew_limit]
+    set row [format "CLOCK ROW %s skew %d %.3f %.3f %.3f" $corner [llength $late] $skew $late_skew $early_skew]
+    puts $row
+    lappend ::rows $row
     if {$skew > $::skew_limit} {
-        puts [format "CLOCK FAIL skew %.3f ns over %.1f ns" $skew $::skew_limit]
+        puts [format "CLOCK FAIL skew %.3f ns over %.1f ns at %s" $skew $::skew_limit $corner]
         incr failures
     }
     if {[llength $hardened]} {
@@ -80,7 +78,90 @@ proc clock_report {} {
     return $failures
 }
 
-if {[catch {clock_report} failures]} {
+# TABLE
+# One row a group with the least and greatest insertion at each corner, from the rows that the
+# corners' sessions print, and the skew at each corner.
+proc print_table {lines corners} {
+    set rows {}
+    set skews {}
+    foreach line $lines {
+        if {[regexp {^CLOCK ROW (\S+) skew (\d+) (\S+) (\S+) (\S+)$} $line -> corner sinks skew late early]} {
+            dict set skews $corner [list $sinks $skew $late $early]
+        } elseif {[regexp {^CLOCK ROW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> corner group sinks least greatest latest]} {
+            dict set rows $group $corner [list $sinks $least $greatest $latest]
+        }
+    }
+    set missing 0
+    puts [format "CLOCK core_clk insertion from the block pin in func, limit %.1f ns" $::insertion_limit]
+    set header [format "CLOCK %-16s %6s" group sinks]
+    foreach corner $corners {
+        append header [format " %9s %9s" ${corner}_min ${corner}_max]
+    }
+    puts "$header  latest sink at [lindex $corners 0]"
+    # Partition copies first, then the level's own flops and SRAMs.
+    set order [lsort [lmap group [dict keys $rows] { expr {[string match u_part* $group] ? $group : [continue]} }]]
+    lappend order {*}[lsort -dictionary [lmap group [dict keys $rows] { expr {[string match */* $group] ? $group : [continue]} }]]
+    foreach group $order {
+        set label [string map {/ " "} $group]
+        set line ""
+        set sinks ""
+        set latest ""
+        foreach corner $corners {
+            if {![dict exists $rows $group $corner]} {
+                puts "CLOCK FAIL $group has no result at $corner"
+                incr missing
+                append line [format " %9s %9s" - -]
+                continue
+            }
+            lassign [dict get $rows $group $corner] sinks least greatest sink
+            append line [format " %9.3f %9.3f" $least $greatest]
+            if {$latest eq ""} {
+                set latest $sink
+            }
+        }
+        puts [format "CLOCK %-16s %6s%s  %s" $label $sinks $line $latest]
+    }
+    foreach corner $corners {
+        if {![dict exists $skews $corner]} {
+            puts "CLOCK FAIL no skew at $corner"
+            incr missing
+            continue
+        }
+        lassign [dict get $skews $corner] sinks skew late early
+        puts [format "CLOCK skew %s %.3f ns over %d sinks (late %.3f, early %.3f), limit %.1f ns" \
+            $corner $skew $sinks $late $early $::skew_limit]
+    }
+    return $missing
+}
+
+# Without CORNER, each corner runs in a session of its own.
+if {[levels::env CORNER] eq ""} {
+    set failed 0
+    set lines {}
+    foreach result [levels::each_session {{CORNER slow} {CORNER fast}}] {
+        lassign $result setting status output
+        foreach line [split $output "\n"] {
+            if {[string match "CLOCK ROW *" $line]} {
+                lappend lines $line
+            } elseif {[string match "CLOCK FAIL*" $line] || [string match "CLOCK u_part* block pin *" $line]} {
+                puts $line
+            }
+        }
+        if {$status} {
+            set failed 1
+        }
+    }
+    if {[print_table $lines {slow fast}]} {
+        set failed 1
+    }
+    puts [expr {$failed ? "CLOCK FAIL" : "CLOCK PASS"}]
+    exit $failed
+}
+set failed [catch {clock_report} failures]
+if {!$failed && [print_table $rows [list [levels::env CORNER]]]} {
+    incr failures
+}
+if {$failed} {
     puts "CLOCK FAIL: $failures"
     exit 1
 }

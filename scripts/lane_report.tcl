@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/levels.tcl
 set lanes {0 1 2 3}
 set lane_word_bits 13
 set spread_limit 0.5
+set rows {}
 
 # Worst slack and the endpoints of the paths from the lane ports.
 proc lane_paths {ports delay} {
@@ -67,8 +68,9 @@ proc lane_report {} {
         set port_arrival [levels::port_arrival $clock]
         set insertion [expr {[lindex $late end] - $port_arrival}]
 
-        puts [format "LANE %d %-4s flops %2d  setup %7.3f ns  hold %7.3f ns  spread %6.3f ns  insertion %6.3f ns" \
-            $lane $corner [llength $flops] $setup $hold $spread $insertion]
+        set row [format "LANE ROW %d %s %d %.3f %.3f %.3f %.3f" $lane $corner [llength $flops] $setup $hold $spread $insertion]
+        puts $row
+        lappend ::rows $row
         if {$setup < 0} {
             puts [format "LANE FAIL lane %d setup %.3f ns at %s" $lane $setup $corner]
             incr failures
@@ -85,13 +87,42 @@ proc lane_report {} {
     return $failures
 }
 
+# TABLES
+# One table a lane, with a row for each corner, from the rows that the corners' sessions print.
+proc print_tables {lines corners} {
+    set rows {}
+    foreach line $lines {
+        if {[regexp {^LANE ROW (\d+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> lane corner flops setup hold spread insertion]} {
+            dict set rows $lane $corner [list $flops $setup $hold $spread $insertion]
+        }
+    }
+    set missing 0
+    foreach lane $::lanes {
+        puts [format "LANE %d in func, capture flops on rx_clk%d, spread limit %.1f ns" $lane $lane $::spread_limit]
+        puts [format "LANE %d   %-8s %6s %10s %10s %10s %13s" $lane corner flops setup_ns hold_ns spread_ns insertion_ns]
+        foreach corner $corners {
+            if {![dict exists $rows $lane $corner]} {
+                puts "LANE FAIL lane $lane has no result at $corner"
+                incr missing
+                continue
+            }
+            lassign [dict get $rows $lane $corner] flops setup hold spread insertion
+            puts [format "LANE %d   %-8s %6d %10.3f %10.3f %10.3f %13.3f" $lane $corner $flops $setup $hold $spread $insertion]
+        }
+    }
+    return $missing
+}
+
 # Without CORNER, each corner runs in a session of its own.
 if {[levels::env CORNER] eq ""} {
     set failed 0
+    set lines {}
     foreach result [levels::each_session {{CORNER slow} {CORNER fast}}] {
         lassign $result setting status output
         foreach line [split $output "\n"] {
-            if {[string match LANE* $line] && ![string match "LANE PASS*" $line]} {
+            if {[string match "LANE ROW *" $line]} {
+                lappend lines $line
+            } elseif {[string match "LANE FAIL*" $line]} {
                 puts $line
             }
         }
@@ -99,10 +130,17 @@ if {[levels::env CORNER] eq ""} {
             set failed 1
         }
     }
+    if {[print_tables $lines {slow fast}]} {
+        set failed 1
+    }
     puts [expr {$failed ? "LANE FAIL" : "LANE PASS"}]
     exit $failed
 }
-if {[catch {lane_report} failures]} {
+set failed [catch {lane_report} failures]
+if {!$failed && [print_tables $rows [list [levels::env CORNER]]]} {
+    incr failures
+}
+if {$failed} {
     puts "LANE FAIL: $failures"
     exit 1
 }

@@ -121,8 +121,10 @@ namespace eval levels {
         if {[string match RM_IHPSG13_* $master]} {
             return [sram_lib $master $corner]
         }
+        # PART_LIB may hold {corner}. The routed partition's views come before the placed one's abstract.
         if {$master eq $partition_master} {
-            set lib [env PART_LIB build/pcc_part/abstract/pcc_part_$corner.lib]
+            set views [expr {[file exists build/pcc_part/views/pcc_part_$corner.lib] ? "views" : "abstract"}]
+            set lib [string map [list "{corner}" $corner] [env PART_LIB build/pcc_part/$views/pcc_part_$corner.lib]]
             if {![file exists $lib]} {
                 error "no timing view $lib for $master"
             }

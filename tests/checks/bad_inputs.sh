@@ -37,9 +37,14 @@ expect_fail clock_missing env ODB=$bad/missing.odb CORNER=slow openroad -no_init
 if [ -s build/checks/cts/pcc_part_cts.odb ]; then
     expect_fail clock_quick_tree env ODB=build/checks/cts/pcc_part_cts.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
 fi
-if [ -s build/checks/cts/pcc_top_cts.odb ]; then
-    ODB=build/checks/cts/pcc_top_cts.odb OUT=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit tests/checks/lane_skewed.tcl > $bad/lane_skewed_make.log 2>&1
-    expect_fail lane_skewed env ODB=$bad/pcc_top_lane_skewed.odb CORNER=slow openroad -no_init -exit scripts/lane_report.tcl
+# The lane case takes the top's tree database, else its final one, and counts as failed without either.
+top_odb=$(ls build/checks/cts/pcc_top_cts.odb build/pcc_top/6_final.odb 2>/dev/null | head -1)
+if [ -n "$top_odb" ]; then
+    ODB=$top_odb OUT=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit tests/checks/lane_skewed.tcl > $bad/lane_skewed_make.log 2>&1
+    expect_fail lane_skewed env ODB=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit scripts/lane_report.tcl
+else
+    echo "bad input lane_skewed: no top database to skew"
+    failed=$((failed + 1))
 fi
 
 # FLAT TIMING
@@ -57,6 +62,29 @@ expect_fail tm2_close_lines ${PYTHON_EXE:-python3} scripts/tm2_spacing.py $bad/t
 python3 tests/checks/scan_cases.py $bad > /dev/null
 expect_fail scan_cut_chain scripts/scan_check $bad/scan_small.chains scan_small $bad/scan_small_cut.v --name bad_cut
 expect_fail scan_wrong_length scripts/scan_check $bad/scan_small_long.chains scan_small $bad/scan_small.v --name bad_long
+
+# HAND-OFF VIEWS
+# The partition's timing view, cut short and without its drain_done pin, read back as a model
+# against the partition's final netlist.
+views=$bad/views
+mkdir -p $views
+cp build/pcc_part/6_final.v $views/pcc_part.v
+head -c 60000 build/pcc_part/views/pcc_part_slow.lib > $views/pcc_part_func_slow.lib
+python3 - build/pcc_part/views/pcc_part_slow.lib $views/pcc_part_func_fast.lib <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("drain_done")')
+depth = 0
+for end in range(text.index("{", start), len(text)):
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    if depth == 0:
+        break
+open(sys.argv[2], "w").write(text[:start] + text[end + 1:])
+PYTHON
+expect_fail views_truncated_liberty env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=slow \
+    sta -no_init -exit flow/check_views.tcl
+expect_fail views_missing_pin env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=fast \
+    sta -no_init -exit flow/check_views.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

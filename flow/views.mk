@@ -1,0 +1,64 @@
+# HAND-OFF VIEWS
+# Included at the end of the Makefile. Views of VIEW_BLOCK go to build/views/VIEW_BLOCK, from the
+# final stage's database and GDS unless VIEW_DB and VIEW_GDS name another final layout of it.
+VIEW_BLOCK ?= pcc_top
+VIEW_THREADS ?= 4
+VIEW_DIR := build/views/$(VIEW_BLOCK)
+VIEW_GDS ?= build/$(VIEW_BLOCK)/6_final.gds
+VIEW_DB ?= $(VIEW_GDS:.gds=.odb)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_ENV := BLOCK=$(VIEW_BLOCK) VIEW_DB=$(VIEW_DB) VIEW_GDS=$(VIEW_GDS) VIEW_DIR=$(VIEW_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS)
+VIEW_OPENROAD := openroad -threads $(VIEW_THREADS) -no_init -exit
+VIEW_SETUP := flow/views.tcl flow/lib/platform.tcl flow/lib/stage.tcl flow/$(VIEW_BLOCK)/setup.tcl
+
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_BLOCK)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(VIEW_BLOCK)_$(mode).sdc)
+
+.PHONY: views
+
+views: $(VIEW_DIR)/check.txt
+
+# Runs a session into its log, and fails on its exit status or on an error line in the log.
+define view_session
+mkdir -p $(VIEW_DIR)/logs
+$(1) > $(VIEW_DIR)/logs/$(2).log 2>&1; status=$$?; grep -E "^VIEW " $(VIEW_DIR)/logs/$(2).log; \
+    if [ $$status -ne 0 ] || grep -qE "^(Error|\[ERROR)" $(VIEW_DIR)/logs/$(2).log; then \
+        echo "VIEW FAIL $(2), see $(VIEW_DIR)/logs/$(2).log"; exit 1; fi
+endef
+
+# LAYOUT VIEWS
+# One session writes the LEF, both netlists, the parasitics of every corner and the GDS.
+$(VIEW_DIR)/$(VIEW_BLOCK).lef: $(VIEW_GDS) $(VIEW_SETUP)
+	$(call view_session,env $(VIEW_ENV) $(VIEW_OPENROAD) flow/views.tcl,layout)
+	touch $(VIEW_DIR)/$(VIEW_BLOCK).gds $@
+
+# CONSTRAINTS
+$(VIEW_DIR)/$(VIEW_BLOCK)_%.sdc: $(VIEW_DIR)/$(VIEW_BLOCK).lef constraints/$(VIEW_BLOCK).sdc $(VIEW_SETUP)
+	$(call view_session,env $(VIEW_ENV) VIEW_MODE=$* $(VIEW_OPENROAD) flow/views.tcl,sdc_$*)
+
+# TIMING MODELS
+# The stem is MODE_CORNER.
+$(VIEW_DIR)/$(VIEW_BLOCK)_%.lib: $(VIEW_DIR)/$(VIEW_BLOCK).lef constraints/$(VIEW_BLOCK).sdc $(VIEW_SETUP)
+	$(call view_session,env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_OPENROAD) flow/views.tcl,lib_$*)
+
+# READ-BACK
+# Each view is read once by the tool that takes it in. Every check runs, and the target fails
+# after them if one failed.
+VIEW_CHECKS := lef physical logic $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),timing/$(mode)/$(corner) liberty/$(mode)/$(corner)))
+
+$(VIEW_DIR)/check.txt: $(VIEW_DIR)/$(VIEW_BLOCK).lef $(VIEW_SDCS) $(VIEW_LIBS) flow/check_views.tcl flow/check_gds.py
+	@mkdir -p $(VIEW_DIR)/logs
+	@failed=0; \
+	$(PYTHON_EXE) flow/check_gds.py $(VIEW_DIR)/$(VIEW_BLOCK).gds $(VIEW_DIR)/$(VIEW_BLOCK).lef \
+	    $(VIEW_DIR)/$(VIEW_BLOCK)_physical.v $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(VIEW_DIR)/logs/check_gds.log 2>&1 || { echo "GDS FAIL see $(VIEW_DIR)/logs/check_gds.log"; failed=1; }; \
+	for check in $(VIEW_CHECKS); do \
+	    IFS=/ read -r kind mode corner <<< "$$check"; \
+	    case $$kind in lef|physical) tool="$(VIEW_OPENROAD)";; *) tool="sta -no_init -exit";; esac; \
+	    log=$(VIEW_DIR)/logs/check_$$(echo $$check | tr / _).log; \
+	    env $(VIEW_ENV) VIEW_CHECK=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner $$tool flow/check_views.tcl > $$log 2>&1 || failed=1; \
+	    if grep -qE "^(Error|\[ERROR)" $$log; then echo "VIEWS FAIL $$check: error lines in $$log"; failed=1; fi; \
+	done; \
+	grep -hE "^(VIEWS|GDS) " $(VIEW_DIR)/logs/check_*.log | tee $@.new; \
+	if [ $$failed -ne 0 ]; then echo "VIEWS FAIL $(VIEW_BLOCK)"; exit 1; fi; \
+	mv $@.new $@; echo "VIEWS PASS $(VIEW_BLOCK)"
