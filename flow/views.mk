@@ -8,7 +8,9 @@ VIEW_GDS ?= build/$(VIEW_BLOCK)/6_final.gds
 VIEW_DB ?= $(VIEW_GDS:.gds=.odb)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_ENV := BLOCK=$(VIEW_BLOCK) VIEW_DB=$(VIEW_DB) VIEW_GDS=$(VIEW_GDS) VIEW_DIR=$(VIEW_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS)
+PARTITION_NETLIST ?= $(PART)/6_final.v
+VIEW_ENV := BLOCK=$(VIEW_BLOCK) VIEW_DB=$(VIEW_DB) VIEW_GDS=$(VIEW_GDS) VIEW_DIR=$(VIEW_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+    PARTITION_NETLIST=$(PARTITION_NETLIST)
 VIEW_OPENROAD := openroad -threads $(VIEW_THREADS) -no_init -exit
 VIEW_SETUP := flow/views.tcl flow/lib/platform.tcl flow/lib/stage.tcl flow/$(VIEW_BLOCK)/setup.tcl
 
@@ -38,9 +40,17 @@ $(VIEW_DIR)/$(VIEW_BLOCK)_%.sdc: $(VIEW_DIR)/$(VIEW_BLOCK).lef constraints/$(VIE
 	$(call view_session,env $(VIEW_ENV) VIEW_MODE=$* $(VIEW_OPENROAD) flow/views.tcl,sdc_$*)
 
 # TIMING MODELS
-# The stem is MODE_CORNER.
-$(VIEW_DIR)/$(VIEW_BLOCK)_%.lib: $(VIEW_DIR)/$(VIEW_BLOCK).lef constraints/$(VIEW_BLOCK).sdc $(VIEW_SETUP)
-	$(call view_session,env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_OPENROAD) flow/views.tcl,lib_$*)
+# The stem is MODE_CORNER. The top is timed flat in sta, which keeps the hierarchy that the
+# partition's parasitics name on each copy.
+ifeq ($(VIEW_BLOCK),pcc_top)
+VIEW_MODEL_TOOL := sta -threads $(VIEW_THREADS) -no_init -exit
+VIEW_MODEL_INPUTS := scripts/lib/levels.tcl $(PARTITION_NETLIST)
+else
+VIEW_MODEL_TOOL := $(VIEW_OPENROAD)
+VIEW_MODEL_INPUTS :=
+endif
+$(VIEW_DIR)/$(VIEW_BLOCK)_%.lib: $(VIEW_DIR)/$(VIEW_BLOCK).lef constraints/$(VIEW_BLOCK).sdc $(VIEW_SETUP) $(VIEW_MODEL_INPUTS)
+	$(call view_session,env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_MODEL_TOOL) flow/views.tcl,lib_$*)
 
 # READ-BACK
 # Each view is read once by the tool that takes it in. Every check runs, and the target fails

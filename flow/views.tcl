@@ -47,10 +47,31 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     set mode $::env(VIEW_MODE)
     set ::timing_model_view 1
-    read_db $final_db
-    read_timing $macros [view_blocks [list $corner]] [list $corner]
-    read_constraints $mode
-    read_spef $view_dir/${design}_$corner.spef
+    if {[llength $blocks]} {
+        # Time a level with a hardened block flat, in sta, with the block's final netlist and
+        # parasitics on every copy. Read as a black box, the block's clock pin would count as a
+        # sink of the tree and set the model's clock insertion.
+        if {[llength $blocks] != 1} {
+            error "a flat model takes one hardened block, not [llength $blocks]"
+        }
+        lassign [lindex $blocks 0] block block_lef
+        set ::env(TOP_NETLIST) $view_dir/${design}_physical.v
+        set ::env(TOP_SPEF) $view_dir/${design}_$corner.spef
+        set ::env(PART_NETLIST) [env_or PARTITION_NETLIST build/$block/6_final.v]
+        set ::env(PART_SPEF) [file dirname $block_lef]/${block}_$corner.spef
+        unset -nocomplain ::env(ODB)
+        source scripts/lib/levels.tcl
+        if {$design ne "pcc_top" || $block ne $levels::partition_master || $partitions ne $levels::partition_instances} {
+            error "levels loads pcc_top with $levels::partition_master at $levels::partition_instances, not $design with $block at $partitions"
+        }
+        levels::load_design $corner
+        read_constraints $mode
+    } else {
+        read_db $final_db
+        read_timing $macros [view_blocks [list $corner]] [list $corner]
+        read_constraints $mode
+        read_spef $view_dir/${design}_$corner.spef
+    }
     write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $view_dir/${design}_${mode}_$corner.lib
     puts "VIEW $view_dir/${design}_${mode}_$corner.lib"
     exit
