@@ -7,7 +7,10 @@ TOP_FINAL := $(SIGNOFF_OUT)/pcc_top/layout/final.v
 
 .PHONY: signoff signoff-part signoff-top own-checks scan-chains
 
-signoff: signoff-part signoff-top own-checks
+# With -j2 the partition's sign-off runs beside the top's flow. The own checks read both sign-off
+# runs' outputs, so they start after them, and -k lets every one of them run.
+signoff: signoff-top
+	$(MAKE) -k own-checks
 
 signoff-part: final-part views-part
 	signoff run signoff/pcc_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcc_part

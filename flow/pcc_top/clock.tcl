@@ -272,6 +272,21 @@ proc release_read_registers {} {
     }
 }
 
+# EXTRACTED PARASITICS
+# Port budgets count from the register nearest the mean arrival, chosen when the SDC is read. Chosen
+# before the extracted parasitics were in, it lay 0.1 ns earlier than sign-off's choice, and the
+# command inputs missed setup at sign-off by 0.05 ns where the ECO saw +0.06 ns (R14). The
+# constraints are therefore read again once the parasitics are in.
+if {[info commands ::stock_read_corner_spefs] eq ""} {
+    rename ::read_corner_spefs ::stock_read_corner_spefs
+}
+proc read_corner_spefs {args} {
+    stock_read_corner_spefs {*}$args
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+
 # Detach the SRAM clock pins and return {iterm net ...} for hang_sram_clocks.
 proc detach_sram_clocks {} {
     set detached {}
@@ -748,6 +763,44 @@ proc buffer_lane_scan_ports {} {
     puts "SKEW $count scan port nets of the lane chains buffered"
 }
 
+# LANE INPUTS
+# In shift the lane registers clock with their core_clk partners, later than the mean arrival that
+# the lane ports' shift budget counts from, and the ports' hold missed by up to 0.27 ns at slow
+# (R14). A delay cell ahead of each lane capture register's data pin restores it. The functional
+# lane words keep more than 1 ns of setup.
+set lane_input_delay sg13g2_dlygate4sd3_1
+
+proc delay_lane_inputs {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [get_ports {lane*_valid lane*_data[*]}] {
+        set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    set cell [odb::dbInst_create $block [odb_master $::lane_input_delay] lane_hold_[incr count]]
+                    set out [odb::dbNet_create $block lane_hold_${count}_net]
+                    $iterm disconnect
+                    [$cell findITerm A] connect $net
+                    [$cell findITerm X] connect $out
+                    $iterm connect $out
+                    $cell setLocation {*}[$inst getLocation]
+                    $cell setPlacementStatus PLACED
+                } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    if {$count != 4 * 13} {
+        error "delay_lane_inputs: $count lane capture inputs, not [expr {4 * 13}]"
+    }
+    puts "SKEW $count lane capture inputs delayed"
+}
+
 # SCAN CLOCK
 # In shift, scan_clk reaches the top's own registers through the core clock's mux, delay chain and
 # trunks, but reached each lane's registers through the lane's mux and its short tree, about 2.3 ns
@@ -882,6 +935,7 @@ proc balance_scan_clock {} {
             [mean_arrival [tree_sinks [[$mux findITerm X] getNet]] fast] [dict get $targets $lane]]
     }
     buffer_lane_scan_ports
+    delay_lane_inputs
     delete_clock [get_clocks scan_clk]
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_clk]
@@ -891,7 +945,7 @@ proc balance_scan_clock {} {
     global_connect
     set names {}
     foreach inst [$block getInsts] {
-        if {[regexp {^scan_(clock_lane|port_)} [$inst getName]]} {
+        if {[regexp {^(scan_clock_lane|scan_port_|lane_hold_)} [$inst getName]]} {
             lappend names [$inst getName]
         }
     }
@@ -1052,7 +1106,7 @@ proc capture_flops {bterm} {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isSequential]} {
                 lappend flops $inst
-            } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }

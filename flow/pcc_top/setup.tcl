@@ -74,6 +74,7 @@ set scan_exclude {(_sync|_reset)\.stage}
 # PLACEMENT
 set place_density 0.55
 # Long nets along the strips and down the channels route longer than the placement estimates, so
-# their repair leaves a margin under the capacitance and slew limits (R13).
-set place_repair_options {-slew_margin 20 -cap_margin 30}
+# their repair leaves a margin under the capacitance and slew limits and buffers every 500 um. The
+# configuration nets to the partitions came out at up to 475 fF behind a single buffer (R14).
+set place_repair_options {-slew_margin 20 -cap_margin 30 -max_wire_length 500}
 set signal_layers Metal2-TopMetal1
