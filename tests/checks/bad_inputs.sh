@@ -34,17 +34,16 @@ expect_fail xcheck_missing scripts/xcheck netlist $bad/missing.v build/pcc_part/
 
 # CLOCK AND LANES
 expect_fail clock_missing env ODB=$bad/missing.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
-if [ -s build/checks/cts/pcc_part_cts.odb ]; then
-    expect_fail clock_quick_tree env ODB=build/checks/cts/pcc_part_cts.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
-fi
-# The lane case takes the top's tree database, else its final one, and counts as failed without either.
-top_odb=$(ls build/checks/cts/pcc_top_cts.odb build/pcc_top/6_final.odb 2>/dev/null | head -1)
-if [ -n "$top_odb" ]; then
+# The skewed cases take the top's final database, and count as failed without it.
+top_odb=build/pcc_top/6_final.odb
+if [ -s "$top_odb" ]; then
+    ODB=$top_odb OUT=$bad/pcc_top_clock_skewed.odb openroad -no_init -exit tests/checks/clock_skewed.tcl > $bad/clock_skewed_make.log 2>&1
+    expect_fail clock_skewed env ODB=$bad/pcc_top_clock_skewed.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
     ODB=$top_odb OUT=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit tests/checks/lane_skewed.tcl > $bad/lane_skewed_make.log 2>&1
     expect_fail lane_skewed env ODB=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit scripts/lane_report.tcl
 else
-    echo "bad input lane_skewed: no top database to skew"
-    failed=$((failed + 1))
+    echo "bad input clock_skewed and lane_skewed: no top database to skew"
+    failed=$((failed + 2))
 fi
 
 # FLAT TIMING
