@@ -192,3 +192,43 @@ The pictures are drawn by ``flow/image.py`` (``make images``), and
      - 0
      - 0
      - 332,059
+   * - R14
+     - 59dac13
+     - ``pcc_top``
+     - first trial, final, sign-off without DRC
+     - -0.015
+     - -0.027
+     - +0.057
+     - 0
+     - 0
+     -
+   * - R14
+     - 74dd65f
+     - ``pcc_top``
+     - second trial, final (sign-off read -0.050 ns), sign-off without DRC
+     - +0.058
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 336,816
+   * - R15
+     - 0cb7ee0
+     - ``pcc_part``
+     - release, sign-off
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R15
+     - 0cb7ee0
+     - ``pcc_top``
+     - release, sign-off
+     - -0.102
+     - -0.108
+     - +0.100
+     - 0
+     - 0
+     - 358,183

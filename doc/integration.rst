@@ -1,0 +1,402 @@
+Heliodor-PCC integration notes
+==============================
+
+``pcc_top`` is a hardened block of 4,219.68 x 1,772.82 um in IHP SG13G2. It
+holds four copies of the hardened partition ``pcc_part`` in a row, two result
+buffers in the north strip and the lane receivers in the south strip. The
+sensor places eight of these blocks, one per column group. These notes give
+what the chip team needs to place, feed, clock, reset and test the block, and
+how its views are built. Port behaviour is in the interface note
+(Heliodor-PCC interface), and the floorplan and clocking are derived in the
+plan (Heliodor-PCC plan).
+
+Measured figures come from the release layout of record R15. Every other
+figure is a design value.
+
+Pins
+----
+
+Signal pins are on Metal4 on the north and south edges, at least 2 um apart
+and at least 20 um from a corner. Their exact shapes are in the LEF view.
+
+North edge, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports, in order
+     - x range (um)
+   * - command and scan
+     - ``scan_in[0]`` to ``scan_in[13]``, ``scan_out[0]`` to
+       ``scan_out[13]``, ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to
+       ``cmd_data[31]``
+     - 1,949.84 to 2,104.84
+   * - clock
+     - ``core_clk``
+     - 2,109.84, the centre of the edge
+   * - result and test
+     - ``core_rst_n``, ``res_valid``, ``res_ready``, ``res_data[0]`` to
+       ``res_data[31]``, ``res_last``, ``scan_clk``, ``scan_en``,
+       ``test_mode``
+     - 2,114.84 to 2,269.84
+
+The two north groups lie in the gap between the result buffers. South edge,
+one group per lane, lane 0 at the west, each under its own partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports, in order
+     - x range (um)
+   * - lane ``N`` (0 to 3)
+     - ``rx_clkN``, ``rx_rst_nN``, ``laneN_valid``, ``laneN_data[0]`` to
+       ``laneN_data[11]``
+     - within partition ``N`` and at least 50 um from its sides
+
+Partition ``N`` starts at about x = 20 + 1,052.40 N um, rounded to the
+0.48 um site, and is 1,022.40 um wide.
+
+Clocks
+------
+
+``core_clk`` enters at the north centre and passes its clock mux. A balanced
+trunk along the north strip feeds the four partition pins and the top's own
+registers, which are delayed to match a partition pin plus the partition's
+own insertion. The command and result budgets count from the mean
+``core_clk`` arrival at the block's registers, so the chip tree balances the
+sequencer and the output formatter against that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` from the block pin
+     - limit
+     - slow
+     - fast
+   * - least insertion, any flop or SRAM clock pin
+     -
+     - 4.210 ns
+     - 1.806 ns
+   * - greatest insertion
+     - 5.1 ns at slow
+     - 4.746 ns
+     - 2.097 ns
+   * - skew over the whole block
+     - 0.7 ns
+     - 0.536 ns
+     - 0.291 ns
+
+The flat clock report (``scripts/clock_report.tcl`` on both levels' final
+netlists and parasitics) gives these figures for each partition copy, the
+top's own flops and the result buffers, on the release layout (record R15).
+
+Each ``rx_clkN`` enters beside its lane pins, passes its clock mux and drives
+a local tree of about 150 registers. ``scan_clk`` reaches every clock mux and
+runs every register while ``test_mode`` is high. Its branches into the lane
+muxes carry delay chains that clock the lane registers with the block's
+``core_clk`` registers in scan shift.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - budget
+   * - ``laneN_valid``, ``laneN_data``
+     - rising ``rx_clkN`` at the pin
+     - stable from 2.2 ns before to 2.2 ns after the edge (input delay
+       2.2 ns min, 7.8 ns max at 10 ns)
+   * - ``cmd_valid``, ``cmd_data``
+     - mean ``core_clk`` arrival
+     - 4.3 ns in
+   * - ``cmd_ready``
+     - mean ``core_clk`` arrival
+     - 4.3 ns out, 20 fF load
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - mean ``core_clk`` arrival
+     - 3.4 ns out, 10 fF load
+   * - ``res_ready``
+     - mean ``core_clk`` arrival
+     - 3.4 ns in
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk`` in scan shift
+     - 10 ns in and out
+
+Every input is timed with an ``sg13g2_buf_4`` driver. The lane words are
+captured by flops at the pins, whose ``rx_clkN`` arrivals may spread by at
+most 0.5 ns in each lane. The lane report (``scripts/lane_report.tcl``)
+gives one table per lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - setup slack, slow
+     - hold slack, slow
+     - setup slack, fast
+     - hold slack, fast
+     - spread, slow
+   * - 0
+     - 1.235 ns
+     - 2.248 ns
+     - 1.667 ns
+     - 2.187 ns
+     - 0.012 ns
+   * - 1
+     - 1.316 ns
+     - 2.208 ns
+     - 1.684 ns
+     - 2.183 ns
+     - 0.008 ns
+   * - 2
+     - 1.444 ns
+     - 2.220 ns
+     - 1.729 ns
+     - 2.189 ns
+     - 0.007 ns
+   * - 3
+     - 1.375 ns
+     - 2.231 ns
+     - 1.717 ns
+     - 2.183 ns
+     - 0.004 ns
+
+These are the release layout's figures (record R15). A delay cell ahead of
+each capture flop's data pin keeps hold in scan shift, where the lane
+registers clock with the block's ``core_clk`` registers, so the functional
+setup is the smaller margin.
+
+Resets
+------
+
+Both resets are asynchronous and low active. Assertion takes effect without a
+clock, and release is synchronized in every clock domain that the reset
+clears. Either may be asserted at any time, and no order between them is
+required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - clocks that must run
+   * - ``core_rst_n``
+     - 200 ns
+     - ``core_clk`` and every ``rx_clkN``
+   * - ``rx_rst_nN``
+     - 200 ns
+     - ``core_clk`` and ``rx_clkN``
+
+At power-up we expect the chip to start the clocks, hold both resets for at
+least 200 ns and then release them. After ``core_rst_n`` is released every
+partition clears its histogram macros, and ``cmd_ready`` rises between 512
+and 600 ``core_clk`` cycles after the first rising edge after the release.
+Lane words captured more than 600 cycles and 200 ns after that release, and
+more than 200 ns after the release of their ``rx_rst_nN``, are counted.
+During scan shift the tester holds both resets high (Heliodor-PCC interface,
+section Clocks and resets).
+
+Scan
+----
+
+Scan shift is selected by ``test_mode`` and ``scan_en`` both high. Every
+clock mux then passes ``scan_clk``, every reset synchronizer passes its reset
+pin through, and the flops shift at up to 25 MHz. In functional mode
+``test_mode`` and ``scan_en`` are low and ``scan_in`` is held low.
+Synchronizer stages are plain flops and lie on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - length in flops
+   * - ``2q`` and ``2q + 1``
+     - partition ``q`` (``u_partq``), ``core_clk``
+     - 2,098 and 2,097
+   * - 8 and 9
+     - the top's ``core_clk`` registers
+     - 1,070 and 1,069
+   * - ``10 + N``
+     - lane ``N``'s ``rx_clkN`` registers
+     - 124
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The longest chain
+sets the shift length of a pattern.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the horizontal TopMetal2 straps that
+cover the block, 5 um wide, with the two nets alternating every 20 um. Each
+strap reaches the east and west edges, where the chip's ring joins its ends.
+Nothing is fed at the north or south edges. Below TopMetal2 the top joins the
+partitions' TopMetal1 supply pins and brings its own rows up through Metal4
+straps.
+
+The LEF view obstructs Metal1 to TopMetal2 over the whole block, so the chip
+routes nothing across it. The kit's TM2.bR rule asks for 5 um between
+TopMetal2 lines where one is wider than 5 um and they run side by side for
+more than 50 um. Our straps are at most 5 um wide. A wider chip line that
+runs along the north or south edge must keep 5 um from the outermost strap,
+whose edge lies 23.76 um from the south edge and 4.06 um from the north edge. A ring line along the east or west edge meets the strap ends
+at right angles, so the rule does not pair it with them.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+   * - ``pcc_part``, from its TopMetal1 pins
+     - 1.5%
+     - 0.12%
+   * - ``pcc_top``, from the TopMetal2 strap ends
+     - 1.5%
+     - 0.05%, an estimate while the partitions draw the current
+       that their Liberty views state
+
+The drop of the chip's own grid up to the strap ends is outside these shares.
+
+Views
+-----
+
+``make views`` builds the hand-off views of ``pcc_top`` from its final
+database and GDS into ``build/views/pcc_top``, and ``make views
+VIEW_BLOCK=pcc_part`` those of the partition into ``build/views/pcc_part``.
+The final stage runs first where its inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - layout, with the four partitions and both result buffers merged
+     - ``pcc_top.gds``
+     - the final stage, which streams them in
+   * - abstract: pins, obstructions by layer, supply pins on TopMetal2
+     - ``pcc_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - netlist without fill, decap, tap and antenna cells
+     - ``pcc_top.v``
+     - ``write_verilog -remove_cells``
+   * - netlist with every cell, which the parasitics refer to
+     - ``pcc_top_physical.v``
+     - ``write_verilog``
+   * - parasitics
+     - ``pcc_top_slow.spef``, ``_typical``, ``_fast``
+     - one extraction, with the capacitance of each corner
+   * - constraints of a mode
+     - ``pcc_top_func.sdc``, ``pcc_top_shift.sdc``
+     - ``write_sdc`` after the mode's constraints are read, with every
+       corner's parasitics loaded
+   * - timing model of a mode and corner
+     - ``pcc_top_MODE_CORNER.lib``
+     - ``write_timing_model`` in OpenSTA, one session per model, on the flat
+       design of both levels
+
+Each timing model is written in a session with one corner loaded, since with
+several every model gets the slow corner's clock-to-output. The session reads
+the top's netlist and parasitics and, for each of the four partition copies,
+the partition's final netlist and parasitics, so that the clock-tree-path
+arcs give the insertion to every register. With the partitions as black
+boxes, those arcs ended at the partitions' clock pins. It comes from
+the constraints without the port driving cell, because the model would
+otherwise add that cell's delay to every arc. The constraints carry the 5%
+derates, and the clocks are propagated through the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 x extracted
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 x extracted
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``core_clk`` 8.51 ns, ``rx_clk0`` to ``rx_clk3`` 10 ns
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` low
+   * - ``shift``
+     - ``scan_clk`` 40 ns
+     - ``test_mode``, ``scan_en`` and both resets high, ``core_clk`` and
+       every ``rx_clkN`` low
+
+The models list ``VDD`` and ``VSS`` as plain inputs without capacitance,
+which the netlists leave out.
+
+Every view is then read back once by the tool that takes it in, and ``make
+views`` fails when one is unreadable or differs from the others. KLayout
+reads the GDS, which must have ``pcc_top`` as its one top cell with the LEF's
+outline, a non-empty cell for every block and macro, the instance count of
+each macro as in the netlist, and drawn shapes on every layer that the LEF
+names. OpenROAD reads the LEF, whose pins must match the netlist's ports and
+lie inside the outline, with the supply pins on the highest obstructed layer,
+and it links the physical netlist against the LEFs. OpenSTA links the logical
+netlist with the functional constraints, times the physical netlist with each
+mode's constraints and each corner's parasitics without a warning, and
+instantiates each model in a wrapper with the block's ports, where every
+port must meet a model pin and the least insertion of a clock pin may not
+exceed its greatest. The report lines go to ``build/views/pcc_top/check.txt``.
+
+Open items
+----------
+
+The block is not signed off. Its sign-off run on the release layout (record
+R15) fails on slack alone, and these items stand with their figures in the
+sign-off configuration's pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - release layout
+   * - ``core_clk`` setup, ``func``, slow
+     - slack at least 0
+     - -0.102 ns on 2 endpoints, ``u_ring.fifo_read_pointer[3]`` to the west
+       result buffer's ``write_data[40]``
+   * - hold in scan shift
+     - slack at least 0
+     - -0.181 ns at slow, -0.122 ns at typical, -0.105 ns at fast, on 21 to
+       27 lane crossings
+   * - flat timing of both levels
+     - slack at least 0
+     - the same two misses, every partition copy passing
+
+Hold in scan shift concerns the tester's shift clock only. The functional
+mode passes at every corner. The record R14 gives the causes of both misses
+and the next fix for each.
+
+These items of the layout of record R13 are closed on the release layout:
+setup from a result buffer to ``u_ring.read_register``, hold in shift of
+-2.746 ns, output hold at ``scan_out``, port skew in shift, clock-pin slew on
+the lanes, net capacitance over 300 fF, ports without a port buffer, the
+``core_clk`` pin past the north edge, and the timing models' clock insertion,
+which the models now take from the flat design of both levels.
