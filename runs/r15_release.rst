@@ -61,9 +61,10 @@ Verdicts
    * - ``signoff run signoff/pcc_top.toml`` in ``make -j2 signoff``
      - ``SIGNOFF FAIL pcc_top (not signed off): 28 passed; failed: slack;
        open: record``
-   * - the same on the same layout, with the slack row in
-       ``signoff/pending``
-     - see below
+   * - ``signoff run signoff/pcc_top.toml`` again on the same layout, with
+       the slack row in ``signoff/pending`` (32e45ad)
+     - ``SIGNOFF OPEN pcc_top (not signed off): 28 passed; open: slack,
+       record``
 
 The top's sign-off read ``signoff/pending`` before we added the slack row,
 so slack counted as failed there. Everything else passed, DRC, LVS,
@@ -239,7 +240,20 @@ Figures
 Views
 -----
 
-(filled from ``make views``)
+``make views`` on the release layout ends in ``VIEWS PASS pcc_top`` after
+about 13 minutes at four threads. Its read-back lines::
+
+    GDS pcc_top: 4219.68 x 1772.82 um, 360 cells, 38 layers, 7 of 7 LEF layers drawn,
+        merged 2 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 pcc_part
+    VIEWS lef pcc_top: 4219.68 x 1772.82 um, 162 signal pins as in the netlist, VDD and VSS on TopMetal2
+    VIEWS liberty pcc_top_func_slow.lib: 162 pins, 208 arc sets, insertion core_clk 3.988 to 4.608 ns
+    VIEWS liberty pcc_top_func_fast.lib: 162 pins, 208 arc sets, insertion core_clk 1.713 to 2.054 ns
+    VIEWS liberty pcc_top_shift_slow.lib: 162 pins, 233 arc sets, insertion scan_clk 4.326 to 4.921 ns
+    VIEWS timing pcc_top func slow: 105716 cells, 5 clocks, 9 drivers without parasitics,
+        setup -0.102 ns, hold 0.311 ns
+
+The read-back timing of the views gives the sign-off figures, the two misses
+included. Nine drivers have no parasitics there, which we did not trace.
 
 Not done
 --------
@@ -248,3 +262,4 @@ Not done
   only, since the top's run does not pass.
 * ``signoff run --release`` was not run at the top.
 * The strict antenna deck of the kit was not run on this GDS.
+* ``make views VIEW_BLOCK=pcc_part`` was not run on the release layout.
