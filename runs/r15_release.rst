@@ -106,8 +106,13 @@ Own checks
        0.012 ns
    * - ``tm2_spacing.py``, top
      - pass, 88 TopMetal2 lines, none wider than 5 um
-   * - ``bad_inputs.sh``
-     - see below
+   * - ``bad_inputs.sh``, each check on a bad input
+     - 11 cases failed as they should. The case of the clock report on a
+       quick tree was skipped without a word, since no committed script
+       builds its database. We replaced it by a skewed copy of the top's
+       final layout (c28e40f), and on the release build all 12 cases then
+       failed as they should, that one with ``CLOCK FAIL skew 4.507 ns over
+       0.7 ns at slow``
 
 Insertion by instance, ``core_clk`` from the block pin:
 
