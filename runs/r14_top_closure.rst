@@ -97,6 +97,36 @@ ECO stage
 * One procedure parses the violator reports for the slew and capacitance
   repairs, and an unparsed violator line stops the stage.
 
+Mutants
+-------
+
+The top's bench caught 25 of 30 mutants (83.3%). The arbitration-order
+mutant (``pcc_result_ring.sv`` line 233, ``grant_valid`` stuck at 1 in the
+round-robin update) shows at the ports only where a pixel's eight words are
+split across the two result buffers, which first happens in the 70th kept
+record after a reset. The specification now gives the cycle of every result
+beat (Heliodor-PCC interface, section Result timing), and the new ``ring``
+case, 80 frames over every ring word, checks it, so 26 of 30 (86.7%) are
+caught. The four survivors are reasoned equivalent at the ports, not proved:
+
+* ``pcc_hist_engine.sv`` line 180, the ``newest_valid`` term of ``busy``
+  stuck at 0. The engine's gate then closes one cycle early after a write to
+  a saturated bin, and the stale history entry is cleared at the first edge
+  after it reopens, before a match can use it.
+* ``pcc_cmd_decoder.sv`` line 103, ``queue_wait[1]`` saturated. A word waits
+  in the second queue entry only behind a waiting marker, so a marker there
+  is accepted at least a drain later and its wait saturates at 2,047 either
+  way. ``commands`` checks that wait.
+* ``pcc_result_queue.sv`` line 41, ``count[2]`` stuck at 0 in ``u_part3``.
+  The queue reaches four pairs only if the partition's ``res_ready`` stays
+  low for about three pixels, and the ring takes each word within a few
+  cycles.
+* ``pcc_clock_gate.sv`` line 9, an engine's gate always open. The registers
+  it would stop hold their value or are not read while stale, so only power
+  changes. The interface note now states when each gate runs. A bench
+  assertion on the gated clock was not added, since the benches see only the
+  ports and the mutants run on a flattened netlist.
+
 Trials
 ------
 
