@@ -801,6 +801,44 @@ proc delay_lane_inputs {} {
     puts "SKEW $count lane capture inputs delayed"
 }
 
+# CROSSING INPUTS
+# In shift both ends of a lane crossing hang from scan_clk, the lane end through the lane's branch and
+# the core end through the core_clk trunks. Routing moved the branches about 0.3 ns from their
+# balance at the tree stage, and a lane's core_clk partners spread by more than the hold margin of a
+# flop-to-flop path, so hold missed in both directions by up to 0.18 ns at slow (R15). A delay cell
+# ahead of each synchronizer's first stage restores it. In func these paths keep their 6 ns maximum
+# delay and have no hold check.
+set crossing_input_delay sg13g2_dlygate4sd3_1
+
+proc delay_crossing_inputs {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(u_lane\d\.u_fifo\.u_\w+_sync)\.stage\[} [$inst getName] -> sync]} continue
+        set data [$inst findITerm D]
+        set net [$data getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {[string match $sync.stage* $driver]} continue
+        set cell [odb::dbInst_create $block [odb_master $::crossing_input_delay] crossing_hold_[incr count]]
+        set out [odb::dbNet_create $block crossing_hold_${count}_net]
+        $data disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        $data connect $out
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+    }
+    if {$count != 4 * 11} {
+        error "delay_crossing_inputs: $count synchronizer first stages, not [expr {4 * 11}]"
+    }
+    puts "SKEW $count synchronizer first stages delayed"
+}
+
 # SCAN CLOCK
 # In shift, scan_clk reaches the top's own registers through the core clock's mux, delay chain and
 # trunks, but reached each lane's registers through the lane's mux and its short tree, about 2.3 ns
@@ -936,6 +974,7 @@ proc balance_scan_clock {} {
     }
     buffer_lane_scan_ports
     delay_lane_inputs
+    delay_crossing_inputs
     delete_clock [get_clocks scan_clk]
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_clk]
@@ -945,7 +984,7 @@ proc balance_scan_clock {} {
     global_connect
     set names {}
     foreach inst [$block getInsts] {
-        if {[regexp {^(scan_clock_lane|scan_port_|lane_hold_)} [$inst getName]]} {
+        if {[regexp {^(scan_clock_lane|scan_port_|lane_hold_|crossing_hold_)} [$inst getName]]} {
             lappend names [$inst getName]
         }
     }
