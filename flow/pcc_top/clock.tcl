@@ -814,7 +814,7 @@ proc delay_crossing_inputs {} {
     set block [ord::get_db_block]
     set count 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(u_lane\d\.u_fifo\.u_\w+_sync)\.stage\[} [$inst getName] -> sync]} continue
+        if {![regexp {^(u_lane\d\.u_fifo\.u_\w+_sync)\.stage\\?\[} [$inst getName] -> sync]} continue
         set data [$inst findITerm D]
         set net [$data getNet]
         set driver ""
