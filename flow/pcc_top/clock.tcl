@@ -763,6 +763,20 @@ proc buffer_lane_scan_ports {} {
     puts "SKEW $count scan port nets of the lane chains buffered"
 }
 
+# A delay cell named name between a register's data pin and its net, at the register.
+proc insert_hold_cell {data master name} {
+    set block [ord::get_db_block]
+    set net [$data getNet]
+    set cell [odb::dbInst_create $block [odb_master $master] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $data disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $data connect $out
+    $cell setLocation {*}[[$data getInst] getLocation]
+    $cell setPlacementStatus PLACED
+}
+
 # LANE INPUTS
 # In shift the lane registers clock with their core_clk partners, later than the mean arrival that
 # the lane ports' shift budget counts from, and the ports' hold missed by up to 0.27 ns at slow
@@ -781,14 +795,7 @@ proc delay_lane_inputs {} {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isSequential]} {
-                    set cell [odb::dbInst_create $block [odb_master $::lane_input_delay] lane_hold_[incr count]]
-                    set out [odb::dbNet_create $block lane_hold_${count}_net]
-                    $iterm disconnect
-                    [$cell findITerm A] connect $net
-                    [$cell findITerm X] connect $out
-                    $iterm connect $out
-                    $cell setLocation {*}[$inst getLocation]
-                    $cell setPlacementStatus PLACED
+                    insert_hold_cell $iterm $::lane_input_delay lane_hold_[incr count]
                 } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm X] getNet]
                 }
@@ -824,14 +831,7 @@ proc delay_crossing_inputs {} {
             }
         }
         if {[string match $sync.stage* $driver]} continue
-        set cell [odb::dbInst_create $block [odb_master $::crossing_input_delay] crossing_hold_[incr count]]
-        set out [odb::dbNet_create $block crossing_hold_${count}_net]
-        $data disconnect
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $out
-        $data connect $out
-        $cell setLocation {*}[$inst getLocation]
-        $cell setPlacementStatus PLACED
+        insert_hold_cell $data $::crossing_input_delay crossing_hold_[incr count]
     }
     if {$count != 4 * 11} {
         error "delay_crossing_inputs: $count synchronizer first stages, not [expr {4 * 11}]"
