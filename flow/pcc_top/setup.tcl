@@ -16,6 +16,32 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
 set blocks [list [list pcc_part $partition_views/pcc_part.lef \
     [list slow $partition_views/pcc_part_slow.lib fast $partition_views/pcc_part_fast.lib]]]
 
+# PARASITIC ESTIMATES
+# Extraction of the routed top (R15) gave its long nets about 2.2e-4 pF/um on Metal3 and Metal5,
+# where the platform's estimates have 1.83e-4 and 0.86e-4, so setup read 0.6 ns worse once
+# extracted than at global route. The top estimates with the extracted values, scaled at each
+# corner as sign-off scales its extraction.
+set estimate_layer_rc {
+    Metal2 {2.53519e-3 1.69121e-4}
+    Metal3 {1.54329e-3 2.16e-4}
+    Metal4 {6.31424e-4 1.66454e-4}
+    Metal5 {6.84051e-4 2.20e-4}
+}
+set estimate_signal_rc {2.07259e-3 2.10e-4}
+
+proc set_parasitics {} {
+    source $::platform_dir/setRC.tcl
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        dict for {layer rc} $::estimate_layer_rc {
+            lassign $rc resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        lassign $::estimate_signal_rc resistance capacitance
+        set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+}
+
 # FLOORPLAN
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set channel_um 30.0
