@@ -11,3 +11,16 @@ pcc_part,setup_slack_ns,0.010111
 pcc_part,synth_cells,19980
 pcc_part,timed_endpoints,18448
 pcc_part,wire_length_um,1.4641e+06
+pcc_top,cell_area_um2,365233
+pcc_top,core_area_um2,7.43189e+06
+pcc_top,die_area_um2,7.48073e+06
+pcc_top,excepted_endpoints,262
+pcc_top,exceptions,15
+pcc_top,hold_slack_ns,0.100302
+pcc_top,max_delays_ns,6
+pcc_top,period_ns,8.51
+pcc_top,power_mw,165.463
+pcc_top,setup_slack_ns,0.075325
+pcc_top,synth_cells,12857
+pcc_top,timed_endpoints,12466
+pcc_top,wire_length_um,1.59005e+06
