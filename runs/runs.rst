@@ -232,3 +232,23 @@ The pictures are drawn by ``flow/image.py`` (``make images``), and
      - 0
      - 0
      - 358,183
+   * - R16
+     - d394d05
+     - ``pcc_top``
+     - trial B, synchronizer delay cells alone, routed, stopped
+     - -0.607
+     - -3.908
+     - +0.062
+     - 0
+     -
+     -
+   * - R16
+     - 0f2be80
+     - ``pcc_top``
+     - trial A, wire estimates and delay cells, sign-off
+     - +0.075
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 365,233
