@@ -11,6 +11,8 @@ pcc_part,setup_slack_ns,0.010111
 pcc_part,synth_cells,19980
 pcc_part,timed_endpoints,18448
 pcc_part,wire_length_um,1.4641e+06
+pcc_top,bench_lane_load_pct,100
+pcc_top,bench_result_latency_cycles,2105
 pcc_top,cell_area_um2,365233
 pcc_top,core_area_um2,7.43189e+06
 pcc_top,die_area_um2,7.48073e+06
