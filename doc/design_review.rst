@@ -97,7 +97,7 @@ in ``runs/``.
      - In test mode every reset synchronizer passes its pin through.
        Resets, ``scan_en`` and ``test_mode`` are never registered.
      - Scan shift simulation through every chain (``scan_check``), signoff's
-       crossings, structure and hold checks in ``shift`` (R15)
+       crossings, structure and hold checks in ``shift`` (R16, R17)
    * - DR-9
      - ``cmd_ready`` decoded from the word on the pins had -0.34 ns before
        any gate (8.51 - 4.3 - 0.25 = 3.96 ns against the 4.3 ns input).
@@ -115,7 +115,7 @@ in ``runs/``.
      - SRAM clock pins are balanced with the registers, hold is fixed with
        delay cells on SRAM inputs, and the area counts them.
      - Placed and routed hold and setup on every SRAM pin at both corners,
-       with the delay cell count (R07 for the partition, R15 for both
+       with the delay cell count (R07 for the partition, R17 for both
        levels)
    * - DR-11
      - The top had only horizontal TopMetal2 straps, which can never meet
@@ -124,7 +124,7 @@ in ``runs/``.
      - Vertical straps in the strips and channels are stacked to the rails
        and to TopMetal2, and Metal5 straps cross the result buffers' Metal4
        supply pins.
-     - signoff's grid and ir checks at the top (R14, R15)
+     - signoff's grid and ir checks at the top (R14, R17)
    * - DR-12
      - A clock mux and three buffer levels for about 150 sinks under the
        fanout limit of 8 give about 1.1 ns of lane insertion, not 0.8 ns.
@@ -132,7 +132,7 @@ in ``runs/``.
      - The budget uses 1.1 ns. The hold margin on the lanes is then about
        1.0 ns.
      - Per-lane report of capture setup and hold slack and arrival spread at
-       both corners (``lane_report.tcl``, R15)
+       both corners (``lane_report.tcl``, R17)
    * - S-1
      - Shots 1,000 and a pixel with 600, 399 and 1 counts in bins 20, 50 and
        200. The total reaches the shot count, and a rule that zeroes every

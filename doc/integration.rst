@@ -10,7 +10,7 @@ how its views are built. Port behaviour is in the interface note
 (Heliodor-PCC interface), and the floorplan and clocking are derived in the
 plan (Heliodor-PCC plan).
 
-Measured figures come from the release layout of record R15. Every other
+Measured figures come from the release layout of record R17. Every other
 figure is a design value.
 
 Pins
@@ -77,26 +77,28 @@ sequencer and the output formatter against that mean.
      - fast
    * - least insertion, any flop or SRAM clock pin
      -
-     - 4.210 ns
-     - 1.806 ns
+     - 4.246 ns
+     - 1.844 ns
    * - greatest insertion
      - 5.1 ns at slow
-     - 4.746 ns
-     - 2.097 ns
+     - 4.743 ns
+     - 2.096 ns
    * - skew over the whole block
      - 0.7 ns
-     - 0.536 ns
-     - 0.291 ns
+     - 0.497 ns
+     - 0.252 ns
 
 The flat clock report (``scripts/clock_report.tcl`` on both levels' final
 netlists and parasitics) gives these figures for each partition copy, the
-top's own flops and the result buffers, on the release layout (record R15).
+top's own flops and the result buffers, on the release layout (record R17).
 
 Each ``rx_clkN`` enters beside its lane pins, passes its clock mux and drives
 a local tree of about 150 registers. ``scan_clk`` reaches every clock mux and
 runs every register while ``test_mode`` is high. Its branches into the lane
 muxes carry delay chains that clock the lane registers with the block's
-``core_clk`` registers in scan shift.
+``core_clk`` registers in scan shift. A delay cell ahead of each lane
+synchronizer's first stage keeps hold in scan shift across the lane FIFOs,
+whose ``core_clk`` ends spread by more than a flop-to-flop hold margin.
 
 Port timing
 -----------
@@ -142,31 +144,31 @@ gives one table per lane:
      - hold slack, fast
      - spread, slow
    * - 0
-     - 1.235 ns
-     - 2.248 ns
-     - 1.667 ns
-     - 2.187 ns
+     - 1.260 ns
+     - 2.242 ns
+     - 1.675 ns
+     - 2.185 ns
      - 0.012 ns
    * - 1
-     - 1.316 ns
-     - 2.208 ns
-     - 1.684 ns
-     - 2.183 ns
-     - 0.008 ns
+     - 1.347 ns
+     - 2.223 ns
+     - 1.703 ns
+     - 2.180 ns
+     - 0.011 ns
    * - 2
-     - 1.444 ns
-     - 2.220 ns
-     - 1.729 ns
-     - 2.189 ns
-     - 0.007 ns
+     - 1.372 ns
+     - 2.228 ns
+     - 1.705 ns
+     - 2.192 ns
+     - 0.010 ns
    * - 3
-     - 1.375 ns
-     - 2.231 ns
-     - 1.717 ns
-     - 2.183 ns
-     - 0.004 ns
+     - 1.428 ns
+     - 2.211 ns
+     - 1.731 ns
+     - 2.174 ns
+     - 0.005 ns
 
-These are the release layout's figures (record R15). A delay cell ahead of
+These are the release layout's figures (record R17). A delay cell ahead of
 each capture flop's data pin keeps hold in scan shift, where the lane
 registers clock with the block's ``core_clk`` registers, so the functional
 setup is the smaller margin.
@@ -365,38 +367,29 @@ instantiates each model in a wrapper with the block's ports, where every
 port must meet a model pin and the least insertion of a clock pin may not
 exceed its greatest. The report lines go to ``build/views/pcc_top/check.txt``.
 
-Open items
-----------
+Sign-off
+--------
 
-The block is not signed off. Its sign-off run on the release layout (record
-R15) fails on slack alone, and these items stand with their figures in the
-sign-off configuration's pending list:
+The block is signed off. On the release layout (record R17) the sign-off
+command ends in ``SIGNOFF PASS`` at both levels, the pending list is empty
+and our own checks pass, flat timing of both levels in both modes among
+them.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - figure
      - limit
      - release layout
    * - ``core_clk`` setup, ``func``, slow
      - slack at least 0
-     - -0.102 ns on 2 endpoints, ``u_ring.fifo_read_pointer[3]`` to the west
-       result buffer's ``write_data[40]``
-   * - hold in scan shift
+     - +0.075 ns
+   * - ``core_clk`` hold, ``func``, fast
      - slack at least 0
-     - -0.181 ns at slow, -0.122 ns at typical, -0.105 ns at fast, on 21 to
-       27 lane crossings
-   * - flat timing of both levels
+     - +0.100 ns
+   * - hold in scan shift, slow and fast
      - slack at least 0
-     - the same two misses, every partition copy passing
-
-Hold in scan shift concerns the tester's shift clock only. The functional
-mode passes at every corner. The record R14 gives the causes of both misses
-and the next fix for each.
-
-These items of the layout of record R13 are closed on the release layout:
-setup from a result buffer to ``u_ring.read_register``, hold in shift of
--2.746 ns, output hold at ``scan_out``, port skew in shift, clock-pin slew on
-the lanes, net capacitance over 300 fF, ports without a port buffer, the
-``core_clk`` pin past the north edge, and the timing models' clock insertion,
-which the models now take from the flat design of both levels.
+     - +0.307 ns, +0.100 ns
+   * - flat timing of both levels, worst setup and hold
+     - slack at least 0
+     - +0.010 ns at slow, +0.089 ns at fast

@@ -141,6 +141,7 @@ Trade-offs and what was not checked
   resistance. The partition's estimates were not measured.
 * Trial B's sign-off was not run. Its crossings and shift hold were judged
   on trial A, which has the same cells.
-* We ran the kit's antenna deck in the strict form of the closing notes on
-  R15's top GDS, which holds the partitions, and it reported no violation.
-  We did not plant a fault to see it fail.
+* We ran the kit's antenna deck on R15's top GDS, which holds the
+  partitions, in the strict form that the sign-off command's notes for this
+  kit give. It reported no violation. We did not plant a fault to see it
+  fail.

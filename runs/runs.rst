@@ -7,7 +7,8 @@ specification's uncertainties, ideal clocks before the tree. Hold before the
 tree is not yet repaired. DRC is the router's count.
 
 The pictures are drawn by ``flow/image.py`` (``make images``), and
-``signoff.csv`` is written by ``signoff run signoff/pcc_part.toml --record``.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` for
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +247,26 @@ The pictures are drawn by ``flow/image.py`` (``make images``), and
      - 0f2be80
      - ``pcc_top``
      - trial A, wire estimates and delay cells, sign-off
+     - +0.075
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 365,233
+   * - R17
+     - 3caf4a6
+     - ``pcc_part``
+     - release 1.1, sign-off
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R17
+     - 3caf4a6
+     - ``pcc_top``
+     - release 1.1, sign-off
      - +0.075
      - 0
      - +0.100
