@@ -131,3 +131,4 @@ include flow/top_backend.mk
 include ci.mk
 include signoff.mk
 include flow/views.mk
+include eco/lane_mask/lane_mask.mk

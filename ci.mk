@@ -2,9 +2,9 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 CI := build/ci
 
-.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-early-part ci-early-top
+.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top
 
-ci: ci-model ci-xcheck ci-function-part ci-function-top ci-part ci-early-part ci-early-top
+ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top
 
 # MODEL AND CASES
 # The cases are generated files, so regenerating them must leave the checkout unchanged.
@@ -23,6 +23,15 @@ ci-function-part:
 
 ci-function-top:
 	signoff run signoff/pcc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top.function
+
+# LANE MASK ECO
+# Depend on the phony target, since $(LANE_MASK) is set only in the lane mask's rules, which
+# the Makefile includes after this file.
+ci-function-lane-mask: lane-mask-source
+	cd $(LANE_MASK_SOURCE) && $(PYTHON) tests/test_model.py
+	signoff run signoff/pcc_top_lane_mask.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_lane_mask.function
+	$(PYTHON) eco/lane_mask/mutants/run.py --design $(LANE_MASK)/design.json --source $(LANE_MASK_SOURCE) \
+	    --jobs $(SIGNOFF_JOBS) --out $(CI)/lane_mask_mutants
 
 # CONSTRAINTS BEFORE ROUTING
 ci-early-part: $(PART)/3_place.odb

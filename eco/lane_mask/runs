@@ -1,0 +1,2 @@
++test=lane_mask
++test=lane_mask_reset
