@@ -1,15 +1,29 @@
 # WHOLE SIGN-OFF
-# Rebuilds both levels to GDS from a clean checkout, runs the sign-off command on each, then the
-# project's own checks on the signed-off layouts. It takes hours and runs outside CI.
+# Rebuilds both levels to GDS from a clean checkout, then the lane mask ECO on the top's final
+# layout, runs the sign-off command on each, then the project's own checks on the layout that is
+# handed off. It takes hours and runs outside CI.
 SIGNOFF_OUT := build/signoff
 PART_FINAL := $(SIGNOFF_OUT)/pcc_part/layout/final.v
-TOP_FINAL := $(SIGNOFF_OUT)/pcc_top/layout/final.v
+
+# The own checks judge the ECO's layout, which is the product. CHECK_LAYOUT=release judges
+# release 1.1's own top instead.
+CHECK_LAYOUT ?= lane_mask
+ifeq ($(CHECK_LAYOUT),release)
+CHECK_SIGNOFF := $(SIGNOFF_OUT)/pcc_top
+CHECK_TOP := build/pcc_top
+CHECK_CHAINS := build/scan.chains
+else
+CHECK_SIGNOFF := $(SIGNOFF_OUT)/pcc_top_lane_mask
+CHECK_TOP := build/pcc_top_lane_mask
+CHECK_CHAINS := build/pcc_top_lane_mask/scan.chains
+endif
+TOP_FINAL := $(CHECK_SIGNOFF)/layout/final.v
 
 .PHONY: signoff signoff-part signoff-top own-checks scan-chains
 
 # With -j2 the partition's sign-off runs beside the top's flow. The own checks read both sign-off
 # runs' outputs, so they start after them, and -k lets every one of them run.
-signoff: signoff-top
+signoff: signoff-lane-mask
 	$(MAKE) -k own-checks
 
 signoff-part: final-part views-part
@@ -33,25 +47,27 @@ build/scan.chains: $(PART)/3_place.odb $(TOP)/3_place.odb
 
 # OWN CHECKS
 # One target a check, so that make -k runs every one of them when one fails.
-OWN_CHECKS := check-xcheck check-scan check-clock check-flat check-lanes check-tm2 check-bad-inputs
+OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-flat check-lanes check-tm2 check-bad-inputs
 FLAT_ENV = TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) \
-    TOP_SPEF='$(SIGNOFF_OUT)/pcc_top/parasitics/{corner}_*.spef' PART_SPEF='$(SIGNOFF_OUT)/pcc_part/parasitics/{corner}_*.spef'
+    TOP_SPEF='$(CHECK_SIGNOFF)/parasitics/{corner}_*.spef' PART_SPEF='$(SIGNOFF_OUT)/pcc_part/parasitics/{corner}_*.spef'
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
 
 check-xcheck:
 	scripts/xcheck netlist $(TOP_FINAL) $(PART_FINAL) final
-check-scan: build/scan.chains
-	scripts/scan_check build/scan.chains pcc_top $(TOP_FINAL) $(PART_FINAL)
+check-scan: $(CHECK_CHAINS)
+	scripts/scan_check $(CHECK_CHAINS) pcc_top $(TOP_FINAL) $(PART_FINAL)
+check-scan-members: $(CHECK_CHAINS)
+	scripts/scan_members $(CHECK_CHAINS) pcc_top $(TOP_FINAL) $(PART_FINAL)
 check-clock:
 	$(FLAT_ENV) sta -no_init -exit scripts/clock_report.tcl
 check-flat:
 	$(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl
 check-lanes:
-	ODB=$(TOP)/6_final.odb SPEF='$(SIGNOFF_OUT)/pcc_top/parasitics/{corner}_*.spef' openroad -no_init -exit scripts/lane_report.tcl
+	ODB=$(CHECK_TOP)/6_final.odb SPEF='$(CHECK_SIGNOFF)/parasitics/{corner}_*.spef' openroad -no_init -exit scripts/lane_report.tcl
 # The partition draws no TopMetal2, so the top's GDS, which holds it, is the one to measure.
 check-tm2:
-	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP)/6_final.gds pcc_top
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_TOP)/6_final.gds pcc_top
 check-bad-inputs:
 	tests/checks/bad_inputs.sh

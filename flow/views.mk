@@ -1,10 +1,15 @@
 # HAND-OFF VIEWS
 # Included at the end of the Makefile. Views of VIEW_BLOCK go to build/views/VIEW_BLOCK, from the
-# final stage's database and GDS unless VIEW_DB and VIEW_GDS name another final layout of it.
+# final stage's database and GDS unless VIEW_DB and VIEW_GDS name another final layout of it. The
+# top's views come from the lane mask ECO's layout, which is the one handed off.
 VIEW_BLOCK ?= pcc_top
 VIEW_THREADS ?= 4
 VIEW_DIR := build/views/$(VIEW_BLOCK)
+ifeq ($(VIEW_BLOCK),pcc_top)
+VIEW_GDS ?= build/pcc_top_lane_mask/6_final.gds
+else
 VIEW_GDS ?= build/$(VIEW_BLOCK)/6_final.gds
+endif
 VIEW_DB ?= $(VIEW_GDS:.gds=.odb)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast

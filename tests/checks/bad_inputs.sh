@@ -62,6 +62,19 @@ python3 tests/checks/scan_cases.py $bad > /dev/null
 expect_fail scan_cut_chain scripts/scan_check $bad/scan_small.chains scan_small $bad/scan_small_cut.v --name bad_cut
 expect_fail scan_wrong_length scripts/scan_check $bad/scan_small_long.chains scan_small $bad/scan_small.v --name bad_long
 
+# The membership cases edit the top's signed-off netlist, and count as failed without it.
+top_final=build/signoff/pcc_top/layout/final.v
+part_final=build/signoff/pcc_part/layout/final.v
+if python3 tests/checks/scan_member_cases.py $top_final $bad > $bad/scan_members_make.log 2>&1; then
+    for edit in plain_flop cut_flop added_flop; do
+        expect_fail scan_members_$edit scripts/scan_members build/scan.chains pcc_top $bad/pcc_top_$edit.v $part_final
+    done
+else
+    echo "bad input scan_members_plain_flop, scan_members_cut_flop and scan_members_added_flop: no top netlist to edit"
+    failed=$((failed + 3))
+fi
+expect_fail scan_members_missing scripts/scan_members build/scan.chains pcc_top $bad/missing.v $part_final
+
 # HAND-OFF VIEWS
 # The partition's timing view, cut short and without its drain_done pin, read back as a model
 # against the partition's final netlist.
