@@ -208,6 +208,69 @@ proc check_logic {} {
         $::design [llength [get_cells *]] $setup]
 }
 
+# DRIVERS WITHOUT PARASITICS
+# A driver that is the only pin or port on its net has no wire to extract, such as an input port
+# that nothing reads or an SRAM output left open. Such drivers are excused and counted by class.
+# A driver with a load and no parasitics, or with parasitics that miss a pin, fails the check.
+proc unannotated_drivers {} {
+    set text [capture {report_parasitic_annotation -report_unannotated}]
+    set found {}
+    set names {unannotated {} partial {}}
+    set missing {}
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+            set section unannotated
+            dict set found $section $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+            set section partial
+            dict set found $section $count
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict lappend names $section $name
+        } elseif {$section eq "partial" && [llength [dict get $names partial]] && [regexp {^  (\S+)$} $line -> pin]} {
+            lappend missing $pin
+        } elseif {[string trim $line] ne ""} {
+            error "unparsed line of report_parasitic_annotation: $line"
+        }
+    }
+    foreach section {unannotated partial} {
+        if {![dict exists $found $section] || [dict get $found $section] != [llength [dict get $names $section]]} {
+            error "unreadable report_parasitic_annotation output"
+        }
+    }
+    set partial [dict get $names partial]
+    if {[llength $partial]} {
+        error "[llength $partial] drivers with parasitics that miss [llength $missing] pins, for example [lrange $partial 0 4] missing [lrange $missing 0 4]"
+    }
+
+    set classes {}
+    set loaded {}
+    foreach name [dict get $names unannotated] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+            set class "[regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}] of [get_property [get_cells -of_objects $pin] ref_name]"
+        } elseif {[llength [set port [get_ports -quiet $name]]] == 1} {
+            set net [get_nets -quiet $name]
+            set class "[get_property $port direction] port [regsub {\[\d+\]$} [get_full_name $port] {}]"
+        } else {
+            error "driver $name is neither a pin nor a port of the netlist"
+        }
+        if {[llength $net] != 1} {
+            error "driver $name has no net"
+        }
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend loaded $name
+            continue
+        }
+        dict incr classes $class
+    }
+    if {[llength $loaded]} {
+        error "[llength $loaded] drivers with a load and no parasitics, for example [lrange $loaded 0 4]"
+    }
+    return $classes
+}
+
 # The whole netlist with a mode's SDC and a corner's parasitics, as a timer reads them. The
 # parasitics hold the antenna diodes' pins, so they go with the netlist that keeps them.
 proc check_timing {mode corner} {
@@ -219,10 +282,7 @@ proc check_timing {mode corner} {
     no_warnings "link of $netlist" [capture {link_design $::design}]
     no_warnings "$sdc" [capture {read_sdc $sdc}]
     no_warnings "$spef" [capture {read_spef $spef}]
-    set text [capture {report_parasitic_annotation}]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-        error "unreadable report_parasitic_annotation output"
-    }
+    set excused [unannotated_drivers]
     report_checks -path_delay max
     report_checks -path_delay min
     set setup [sta::worst_slack -max]
@@ -230,8 +290,10 @@ proc check_timing {mode corner} {
     if {abs($setup) > 1e6 || abs($hold) > 1e6} {
         error "no constrained path in $mode at $corner"
     }
-    puts [format "VIEWS timing %s %s %s: %d cells, %d clocks, %d drivers without parasitics, setup %.3f ns, hold %.3f ns" \
-        $::design $mode $corner [llength [get_cells *]] [llength [all_clocks]] $unannotated $setup $hold]
+    set unloaded [lmap {class count} $excused { format "%d %s" $count $class }]
+    puts [format "VIEWS timing %s %s %s: %d cells, %d clocks, %d drivers without parasitics, each without a load (%s), setup %.3f ns, hold %.3f ns" \
+        $::design $mode $corner [llength [get_cells *]] [llength [all_clocks]] [tcl::mathop::+ 0 {*}[dict values $excused]] \
+        [expr {[llength $unloaded] ? [join $unloaded ", "] : "none"}] $setup $hold]
 }
 
 # The timing model as the integrator reads it, in an instance of a wrapper with the block's ports.
