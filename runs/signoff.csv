@@ -26,3 +26,18 @@ pcc_top,setup_slack_ns,0.075325
 pcc_top,synth_cells,12857
 pcc_top,timed_endpoints,12466
 pcc_top,wire_length_um,1.59005e+06
+pcc_top_lane_mask,bench_lane_load_pct,100
+pcc_top_lane_mask,bench_result_latency_cycles,2105
+pcc_top_lane_mask,cell_area_um2,366407
+pcc_top_lane_mask,core_area_um2,7.43189e+06
+pcc_top_lane_mask,die_area_um2,7.48073e+06
+pcc_top_lane_mask,excepted_endpoints,262
+pcc_top_lane_mask,exceptions,15
+pcc_top_lane_mask,hold_slack_ns,0.098217
+pcc_top_lane_mask,max_delays_ns,6
+pcc_top_lane_mask,period_ns,8.51
+pcc_top_lane_mask,power_mw,165.517
+pcc_top_lane_mask,setup_slack_ns,0.074369
+pcc_top_lane_mask,synth_cells,13465
+pcc_top_lane_mask,timed_endpoints,12506
+pcc_top_lane_mask,wire_length_um,1.61077e+06

@@ -18,8 +18,11 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$release_layout/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the lane mask is a functional ECO on release 1.1's routed top"
+# The eight mask flops are the clock sinks that the ECO adds, on two leaf nets of the core_clk tree.
+except = ["lane_mask[0]$_DFFE_PN0P_", "lane_mask[1]$_DFFE_PN0P_", "lane_mask[2]$_DFFE_PN0P_", "lane_mask[3]$_DFFE_PN0P_",
+    "shadow_lane_mask[0]$_DFFE_PN0P_", "shadow_lane_mask[1]$_DFFE_PN0P_", "shadow_lane_mask[2]$_DFFE_PN0P_",
+    "shadow_lane_mask[3]$_DFFE_PN0P_"]
+reason = "the lane mask ECO adds the shadow and in-force mask registers as clock sinks of the core_clk tree, and nothing else of the release's tree, ports, pins or placement changes"
 
 [[mode]]
 name = "func"
@@ -104,5 +107,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The ECO changes the pins of about 100 nets, and the detailed router rips up and reroutes as many
+# neighbours again where the new wires pass (R18: 96 and 94).
 [[goal]]
 figure = "nets_rerouted"
+max = 250

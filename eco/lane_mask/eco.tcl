@@ -128,11 +128,24 @@ proc move_load {iterm net} {
     dict set ::changed_nets [$net getName] 1
 }
 
-# The net of the given flop pin, among those of the north strip's scan flops, that lies nearest to
-# the location and still has room for count more loads under Liberty's fanout limit of 8.
+# The net at the root of a buffer tree, a port's or a gate's.
+proc tree_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set source [[driver $net] getInst]
+        if {![is_buffer $source]} break
+        set net [pin_net $source A]
+    }
+    return $net
+}
+
+# The net of the given flop pin, among those of the north strip's scan flops in the same buffer
+# tree as the reference net, that lies nearest to the location and still has room for count more
+# loads under Liberty's fanout limit of 8. The tree matters: flops without a reset have their
+# RESET_B on a tie cell, whose net has room to spare.
 set north_y [expr {[[[inst u_part0] getBBox] yMax]}]
 set pending_loads {}
-proc spare_net {pin location count} {
+proc spare_net {pin reference location count} {
+    set root [tree_root $reference]
     set best ""
     set best_distance 0
     set seen {}
@@ -142,6 +155,7 @@ proc spare_net {pin location count} {
         set net [[$cell findITerm $pin] getNet]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]] || [tree_root $net] ne $root} continue
         set used [llength [loads $net]]
         if {[dict exists $::pending_loads [$net getName]]} {
             incr used [dict get $::pending_loads [$net getName]]
@@ -281,8 +295,8 @@ proc mask_flop {register load_name lane clock location data select} {
     set q [new_net "$register\\\[$lane\\\]"]
     join_pin $flop Q $q
     join_pin $flop CLK $clock
-    join_pin $flop RESET_B [spare_net RESET_B $location 1]
-    join_pin $flop SCE [spare_net SCE $location 1]
+    join_pin $flop RESET_B [spare_net RESET_B $::reference_reset $location 1]
+    join_pin $flop SCE [spare_net SCE $::reference_scan_enable $location 1]
     set load [new_cell sg13g2_mux2_1 ${load_name}_mux_$lane $location]
     join_pin $load A0 $q
     join_pin $load A1 $data
@@ -294,9 +308,12 @@ proc mask_flop {register load_name lane clock location data select} {
 }
 
 set marker_accept [pin_net [inst {frame_close$_DFF_PN0_}] D]
-set shadow_clock [spare_net CLK $decoder_location 4]
+set reference [inst {u_decoder.head_opcode\[3\]$_DFFE_PN0P_}]
+set reference_reset [pin_net $reference RESET_B]
+set reference_scan_enable [pin_net $reference SCE]
+set shadow_clock [spare_net CLK [pin_net $reference CLK] $decoder_location 4]
 set shadow_location [centre [[driver $shadow_clock] getInst]]
-set force_clock [spare_net CLK $shadow_location 4]
+set force_clock [spare_net CLK [pin_net $reference CLK] $shadow_location 4]
 set force_location [centre [[driver $force_clock] getInst]]
 set shadow_flops {}
 set force_flops {}
@@ -377,7 +394,9 @@ foreach lane $lanes {
 # PHOTON GATES AND MASK REPEATERS
 # Each mask net runs west or east in the north strip to the channel between partitions nearest to
 # its lane's receiver, down the channel, and along the south strip. A repeater stands every
-# 500 um of that route, since the extracted wire there is about 0.22 fF/um.
+# 500 um of that route, since the extracted wire there is about 0.22 fF/um. The register's own
+# net also runs to the lane's parity gate, so its first repeater comes that much sooner, and no
+# later than 125 um where the parity gate lies far the other way (R18).
 set channels {}
 set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
     [lmap name {u_part0 u_part1 u_part2 u_part3} {inst $name}]]
@@ -401,7 +420,8 @@ foreach lane $lanes {
     set waypoints [list $start [list $channel [lindex $start 1]] [list $channel $south_y] [list [lindex $target 0] $south_y] $target]
     set step [expr {$repeater_step_um * $dbu}]
     set travelled 0.0
-    set next_stop $step
+    set branch [distance $start [centre [lindex $parity_gates $lane]]]
+    set next_stop [expr {max($step - $branch, $step / 4)}]
     set net [pin_net [lindex $force_flops $lane] Q]
     set index 0
     foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
