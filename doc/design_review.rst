@@ -4,12 +4,15 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added the
 cases S-1 to S-4, and a check of every reset against the interface added S-5
-to S-8. Each row gives the failing case, its severity, the fix that
+to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4.
+Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
 ``tb/pcc_part_tb.sv`` (partition), and each plays the case folder of that name
-in ``tests/cases`` (``part_NAME`` for the partition). The outcome of each run is in the README and
-in ``runs/``.
+in ``tests/cases`` (``part_NAME`` for the partition). The ECO's bench runs
+are those of the patched copy that ``make`` builds from ``eco/lane_mask``.
+The outcome of each run is in the README and in ``runs/``. The review of the
+lane mask ECO gave no severities, and we graded ECO-1 to ECO-4 ourselves.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +225,57 @@ in ``runs/``.
      - ``reset_cut`` (records cut after the header, among pixel beats, in
        the last pixel and with a beat held, resets 1 to 8 cycles after an
        acceptance with commands taken up to the reset)
+   * - ECO-1
+     - The lane mask registers are copied into the routed top as plain
+       flops, since ``scan_replace`` cannot run once the grid exists, and no
+       top-level check looks for a plain flop. In test they are never
+       loaded, so the gates on each lane's photon valid and parity count
+       capture unknowns and a mask bit stuck at 1 is never detected.
+       Stitched in afterwards, they lengthen chains 8 and 9 and the scan
+       check, which reads release 1.1's chain list, fails.
+     - high
+     - The ECO script creates the registers as scan flops
+       (``sg13g2_sdfrbpq_1``), stitches them into chains 8 and 9 beside
+       nearby flops and writes its own chain list.
+     - ``scan_members``, which holds every flop of the ECO layout outside
+       the synchronizers to being a scan flop on one chain, and the scan
+       shift simulation ``scan_check`` through every chain of the ECO layout
+       with its chain list (R18, R19)
+   * - ECO-2
+     - Release 1.2's views come from the ECO, but the specification change
+       lived only in a patch applied to a build copy. An integrator who
+       sends 0x70000001 expects an opcode error and sees lane 0 dropped from
+       the next frame.
+     - high
+     - The interface and integration notes are edited in place. They give
+       ``LANE_MASK`` from release 1.2 and 0x7 as an opcode error in release
+       1.1. RTL, model and bench changes stay patches.
+     - The bench of the patched copy, whose runs ``lane_mask`` and
+       ``lane_mask_reset`` follow the interface note, and the README, which
+       names the release that carries ``LANE_MASK``
+   * - ECO-3
+     - Each mask bit runs 1.6 to 3.3 mm from the north strip to its lane
+       receiver, 0.35 to 0.73 pF at the extracted wire capacitance, over the
+       capacitance limit without repeaters. Copying in whole resynthesised
+       cones would also replace each lane's parity tree and error counter
+       and remove on the order of a hundred start cells.
+     - medium
+     - The ECO edits only where the function changes and repeats the mask
+       nets every 500 um down the nearest channel. Its cell target and the
+       exceptions of its frozen table follow from that, about 20 buffers
+       beside a few dozen cells.
+     - The ECO's sign-off, its electrical, frozen and goals checks, and its
+       record (R18)
+   * - ECO-4
+     - After the clear that follows a core reset, ``cmd_ready`` rises about
+       nine cycles after the lanes open. A ``LANE_MASK`` sent first reaches
+       only the shadow register, so frame 0 counts every word of the lane,
+       in its histograms and in its parity count.
+     - low
+     - The interface note states that frame 0 after every core reset counts
+       every lane, and that firmware which must keep a lane out from the
+       start sends ``LANE_MASK`` and then ``FRAME_END``.
+     - Run ``lane_mask_reset`` of the patched copy, with ``LANE_MASK`` and
+       then ``FRAME_END`` after a core reset, in which frame 1's record does
+       not count the lane, and an epoch whose frame 0 counts the lane that
+       ``LANE_MASK`` sent first would mask

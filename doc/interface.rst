@@ -8,6 +8,11 @@ enough to verify the block from. The top level is ``pcc_top``. It holds four
 copies of the partition ``pcc_part`` (``u_part0`` to ``u_part3``), and lane
 ``N`` feeds partition ``N``.
 
+This note describes release 1.2, which is release 1.1 with the lane mask
+(section Lane mask). Release 1.1 has no ``LANE_MASK`` command and counts
+opcode 0x7 as an opcode error. Every other rule of this note holds for both
+releases.
+
 All times in cycles are ``core_clk`` cycles unless stated otherwise.
 
 Clocks and resets
@@ -60,8 +65,8 @@ clock, and release is synchronized in each clock.
   reset is the first beat of a new record.
 * While ``rx_rst_nN`` is low, lane ``N`` words are dropped, and other lanes,
   the command stream and the result stream go on. Words that were in lane
-  ``N``'s FIFO or on their way from it to the partition are dropped. The
-  lane's core side is cleared synchronously in
+  ``N``'s FIFO or on their way from it to the partition are dropped, and the
+  lane mask stays as it is. The lane's core side is cleared synchronously in
   ``core_clk`` after the reset is seen there, and the write pointer is cleared
   only once the core side has acknowledged. The minimum length covers this
   handshake.
@@ -193,8 +198,10 @@ Lane word
 A word with even parity is counted in its lane's parity error count and is not
 histogrammed. Every other word adds one count to bin ``bin`` of macro-pixel
 ``pixel`` in the partition of its lane, in the frame that is open when it
-reaches the partition. Counts saturate at 65,535. A word is counted exactly
-once, or not at all if it was dropped by a reset or a full FIFO.
+reaches the partition. Counts saturate at 65,535. In a frame that masks the
+lane, its words do neither (section Lane mask). A word is counted exactly
+once, or not at all if it was dropped by a reset, a full FIFO or the lane
+mask.
 
 Each lane has an 8-word FIFO into ``core_clk``. Its core side pops one word per
 cycle, so it never fills while the lane keeps to one word per ``rx_clkN``
@@ -238,6 +245,10 @@ the low bits. Payload bits above each field are ignored.
      - ``EXCLUSION``
      - 3:0 peak exclusion window ``W`` in bins
      - 0
+   * - 0x7
+     - ``LANE_MASK``
+     - 3:0 lane mask, bit ``N`` set masks lane ``N`` (release 1.2)
+     - 0
    * - 0x8
      - ``SHOT``
      - none, counts one shot in the open frame
@@ -248,15 +259,18 @@ the low bits. Payload bits above each field are ignored.
      -
 
 Every other opcode is counted in the open frame's opcode error count and is
-dropped.
+dropped. Release 1.1 counts 0x7 among them.
 
 Command words are taken in order. Each enters a two-entry queue, and
 ``cmd_ready`` comes straight from a register. A word is transferred in each
 cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
 
-* Configuration writes go to shadow registers. A write that comes before a
-  ``FRAME_END`` on the stream is in that frame's snapshot, and a write after it
-  is not, however close the two are.
+* Configuration writes (opcodes 0x1 to 0x6) go to shadow registers. A write
+  that comes before a ``FRAME_END`` on the stream is in that frame's snapshot,
+  and a write after it is not, however close the two are.
+* A ``LANE_MASK`` write goes to a shadow register of its own, which acts on
+  the frame that the next ``FRAME_END`` opens, not on the one it closes
+  (section Lane mask).
 * A ``FRAME_END`` is accepted when it is at the head of the queue and every
   partition has drained the previous frame (or, after reset, finished its
   clear). Acceptance closes the frame, swaps the histogram banks of all four
@@ -289,6 +303,42 @@ the next frame. For a marker that waits, the window moves with its acceptance.
 ``SHOT`` markers are counted in the frame that is open when they are taken from
 the queue. A configuration write is never seen by a frame that is being read
 out.
+
+Lane mask
+---------
+
+Firmware can switch a lane off over the command stream with ``LANE_MASK``,
+without holding its ``rx_rst_nN``. The command exists from release 1.2.
+
+* A ``LANE_MASK`` write goes to a shadow register. The mask in force is
+  loaded from it in the acceptance cycle of the next ``FRAME_END``, and holds
+  for the frame that this marker opens. A write that comes after a marker on
+  the stream is not in force for the frame that the marker opens, however
+  close the two are.
+* The mask therefore changes only at a frame boundary. A lane word belongs to
+  a frame by the rule of section Frames and the frame boundary, and the mask
+  of that frame decides whether it counts, in the boundary window too. So a
+  lane's words in one frame are either all counted or all dropped, and no
+  word of a masked frame is ever counted in a later frame.
+* A masked lane's words are captured, written into its FIFO and taken from
+  it at the usual rate, then dropped before the partition. They are not
+  histogrammed and not checked for parity, so the lane's parity count in
+  that frame's header is 0.
+* The overflow flag keeps its meaning. A word written into a full FIFO sets
+  it whether the lane is masked or not.
+* Records keep their format. A masked lane's partition sees no photon in that
+  frame, and its pixel words are those of a frame in which the lane delivered
+  no word.
+* The shadow register and the mask in force are 0 after ``core_rst_n``, and
+  only ``core_rst_n`` clears them. Payload bits 27:4 are ignored.
+
+The mask in force stays 0 from a core reset until the first ``FRAME_END`` is
+accepted, and ``cmd_ready`` rises only after the clear that follows the
+reset, when the lanes already count. Frame 0 after every core reset therefore
+counts every lane, in its histograms and in its parity counts. Firmware that
+must keep a lane out from the start sends ``LANE_MASK`` and then
+``FRAME_END``. Frame 0 is then closed with every lane counted, and frame 1 is
+the first without the masked lane.
 
 Histogram organisation
 ----------------------
@@ -432,9 +482,9 @@ Header word:
 A parity error belongs to the frame that its word would have been counted in,
 by the photon rule at the partition pins. An opcode error belongs to the frame
 that is open when its command is taken from the queue. The overflow flags are
-the sticky flags as they stand at acceptance. Frame numbers count dropped
-records too. A core reset clears the frame number, the drop count and the
-overflow flags.
+the sticky flags as they stand at acceptance. A lane that the frame masks has
+a parity count of 0. Frame numbers count dropped records too. A core reset
+clears the frame number, the drop count and the overflow flags.
 
 Own-peak word (``w = 0``):
 
