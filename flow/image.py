@@ -1,4 +1,5 @@
 import os
+import re
 import struct
 import sys
 import zlib
@@ -13,6 +14,9 @@ MACRO = (90, 90, 90)
 BLOCK = (215, 215, 215)
 PIN = (0, 0, 0)
 STRAP = (235, 235, 200)
+# Cells whose names match HIGHLIGHT are drawn as large marks, and their nets' wires as lines.
+HIGHLIGHT = os.environ.get("HIGHLIGHT", "")
+MARK = (200, 0, 0)
 
 
 def group_of(name):
@@ -68,6 +72,26 @@ def main(odb_path, png_path):
         group = group_of(inst.getName())
         color = COLORS[groups.setdefault(group, len(groups)) % len(COLORS)]
         fill(inst.getBBox(), color)
+    if HIGHLIGHT:
+        marked = [inst for inst in block.getInsts() if re.search(HIGHLIGHT, inst.getName())]
+        nets = {iterm.getNet().getName(): iterm.getNet() for inst in marked for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL"}
+        for net in nets.values():
+            wire = net.getWire()
+            if wire is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                shape = odb.dbWirePathShape()
+                while paths.getNextShape(shape):
+                    box = shape.shape.getBox()
+                    fill(odb.Rect(box.xMin() - 1500, box.yMin() - 1500, box.xMax() + 1500, box.yMax() + 1500), MARK)
+        for inst in marked:
+            box = inst.getBBox()
+            fill(odb.Rect(box.xMin() - 6000, box.yMin() - 6000, box.xMax() + 6000, box.yMax() + 6000), MARK)
+        print(f"IMAGE {len(marked)} cells match {HIGHLIGHT}, on {len(nets)} nets")
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue

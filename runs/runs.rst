@@ -273,3 +273,23 @@ each level.
      - 0
      - 0
      - 365,233
+   * - R18
+     - a405b0f
+     - ``pcc_top_lane_mask``
+     - lane mask ECO, second run, sign-off fails equivalence
+     - +0.075
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 366,378
+   * - R18
+     - c44dfbe
+     - ``pcc_top_lane_mask``
+     - lane mask ECO, fourth run, sign-off
+     - +0.074
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 366,407

@@ -35,7 +35,7 @@ $(LANE_MASK)/1_synth.v: $(LANE_MASK)/design.json flow/synth.tcl flow/lib/platfor
 LANE_MASK_LAYOUT := build/pcc_top_lane_mask
 LANE_MASK_LINES := grep -E "^(ECO|GDS|wns|tns|hold|instances|cell_area)|Error|GRT-0096|DRT-0199|ANT-0002"
 
-.PHONY: lane-mask-layout signoff-lane-mask
+.PHONY: lane-mask-layout signoff-lane-mask lane-mask-image
 
 lane-mask-layout: $(LANE_MASK_LAYOUT)/6_final.gds
 
@@ -54,3 +54,9 @@ $(LANE_MASK_LAYOUT)/scan.chains: build/scan.chains $(LANE_MASK_LAYOUT)/6_final.g
 signoff-lane-mask: signoff-top $(LANE_MASK_LAYOUT)/6_final.gds $(LANE_MASK)/1_synth.v
 	signoff run signoff/pcc_top_lane_mask.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcc_top_lane_mask \
 	    -D partition_views=$(PART)/views -D partition_typical=$(PART)/views/pcc_part_typical.lib
+
+# PICTURE
+# The ECO's cells and the wires of their nets in red.
+lane-mask-image: $(LANE_MASK_LAYOUT)/6_final.png
+$(LANE_MASK_LAYOUT)/6_final.png: $(LANE_MASK_LAYOUT)/6_final.gds flow/image.py
+	ODB=$(LANE_MASK_LAYOUT)/6_final.odb PNG=$@ HIGHLIGHT=lane_mask openroad -python -no_init flow/image.py 2>&1 | grep ^IMAGE
