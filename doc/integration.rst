@@ -10,8 +10,14 @@ how its views are built. Port behaviour is in the interface note
 (Heliodor-PCC interface), and the floorplan and clocking are derived in the
 plan (Heliodor-PCC plan).
 
-Measured figures come from the release layout of record R17. Every other
-figure is a design value.
+These notes describe release 1.2, which is release 1.1 with the lane mask
+command ``LANE_MASK`` (section Lane mask). The lane mask is a functional ECO
+on release 1.1's routed top. It leaves the partitions, the ports, the pins and
+the outline as they are. Release 1.1 counts opcode 0x7 as an opcode error.
+
+Measured figures come from release 1.2's layout, the lane mask ECO's (record
+R19, commit c44dfbe). Where release 1.1's layout (record R17, commit 3caf4a6) differs, the
+text says so. Every other figure is a design value.
 
 Pins
 ----
@@ -77,20 +83,70 @@ sequencer and the output formatter against that mean.
      - fast
    * - least insertion, any flop or SRAM clock pin
      -
-     - 4.246 ns
+     - 4.245 ns
      - 1.844 ns
    * - greatest insertion
      - 5.1 ns at slow
-     - 4.743 ns
-     - 2.096 ns
+     - 4.742 ns
+     - 2.095 ns
    * - skew over the whole block
      - 0.7 ns
      - 0.497 ns
      - 0.252 ns
 
 The flat clock report (``scripts/clock_report.tcl`` on both levels' final
-netlists and parasitics) gives these figures for each partition copy, the
-top's own flops and the result buffers, on the release layout (record R17).
+netlists and parasitics) gives them for each partition copy, the top's own
+flops and the result buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` sinks
+     - count
+     - slow, least
+     - slow, greatest
+     - fast, least
+     - fast, greatest
+   * - ``u_part0``
+     - 4,203
+     - 4.245 ns
+     - 4.719 ns
+     - 1.844 ns
+     - 2.082 ns
+   * - ``u_part1``
+     - 4,203
+     - 4.268 ns
+     - 4.742 ns
+     - 1.853 ns
+     - 2.091 ns
+   * - ``u_part2``
+     - 4,203
+     - 4.261 ns
+     - 4.734 ns
+     - 1.857 ns
+     - 2.095 ns
+   * - ``u_part3``
+     - 4,203
+     - 4.267 ns
+     - 4.741 ns
+     - 1.855 ns
+     - 2.094 ns
+   * - top's own flops
+     - 2,173
+     - 4.428 ns
+     - 4.714 ns
+     - 1.889 ns
+     - 2.011 ns
+   * - result buffers
+     - 2
+     - 4.631 ns
+     - 4.674 ns
+     - 1.955 ns
+     - 1.980 ns
+
+A partition copy's row covers its flops and its SRAM clock pins. The top's own
+flops include the eight lane mask registers, which release 1.1 lacks. Release
+1.1's insertions differ by at most 14 ps.
 
 Each ``rx_clkN`` enters beside its lane pins, passes its clock mux and drives
 a local tree of about 150 registers. ``scan_clk`` reaches every clock mux and
@@ -131,8 +187,9 @@ Port timing
 
 Every input is timed with an ``sg13g2_buf_4`` driver. The lane words are
 captured by flops at the pins, whose ``rx_clkN`` arrivals may spread by at
-most 0.5 ns in each lane. The lane report (``scripts/lane_report.tcl``)
-gives one table per lane:
+most 0.5 ns in each lane at each corner. The lane report
+(``scripts/lane_report.tcl``) gives one table per lane, with the 13 capture
+flops' setup and hold slack and spread at slow and at fast:
 
 .. list-table::
    :header-rows: 1
@@ -143,35 +200,40 @@ gives one table per lane:
      - setup slack, fast
      - hold slack, fast
      - spread, slow
+     - spread, fast
    * - 0
      - 1.260 ns
      - 2.242 ns
      - 1.675 ns
      - 2.185 ns
      - 0.012 ns
+     - 0.009 ns
    * - 1
      - 1.347 ns
      - 2.223 ns
      - 1.703 ns
      - 2.180 ns
      - 0.011 ns
+     - 0.008 ns
    * - 2
      - 1.372 ns
      - 2.228 ns
      - 1.705 ns
      - 2.192 ns
      - 0.010 ns
+     - 0.004 ns
    * - 3
      - 1.428 ns
      - 2.211 ns
      - 1.731 ns
      - 2.174 ns
      - 0.005 ns
+     - 0.007 ns
 
-These are the release layout's figures (record R17). A delay cell ahead of
-each capture flop's data pin keeps hold in scan shift, where the lane
-registers clock with the block's ``core_clk`` registers, so the functional
-setup is the smaller margin.
+The ECO left the lane receivers as they were, and these figures are also
+release 1.1's. A delay cell ahead of each capture flop's data pin keeps hold
+in scan shift, where the lane registers clock with the block's ``core_clk``
+registers, so the functional setup is the smaller margin.
 
 Resets
 ------
@@ -203,6 +265,29 @@ more than 200 ns after the release of their ``rx_rst_nN``, are counted.
 During scan shift the tester holds both resets high (Heliodor-PCC interface,
 section Clocks and resets).
 
+Lane mask
+---------
+
+From release 1.2 the sensor's firmware can switch a lane off with
+``LANE_MASK`` (opcode 0x7) on the command stream, so that a column group
+whose front-end misbehaves no longer fills its partition's histograms and the
+header's parity counts. ``rx_rst_nN`` stays with the chip's reset
+controller. Payload bit ``N`` masks lane ``N``, and the rules are in the
+interface note (Heliodor-PCC interface, section Lane mask).
+
+* The mask takes effect for the frame that the next accepted ``FRAME_END``
+  opens, never within a frame.
+* A masked lane keeps its pins, its port timing and its FIFO rate. Its words
+  are dropped in the top, its parity count is 0 and its partition reports no
+  photons. The overflow flag keeps its meaning.
+* The mask is 0 after ``core_rst_n`` and is cleared by nothing else.
+* Frame 0 after every core reset counts every lane, because ``cmd_ready``
+  rises only after the clear that follows the reset. Firmware that must keep
+  a lane out from the start sends ``LANE_MASK`` and then ``FRAME_END``, and
+  frame 1 is the first without the lane.
+* Release 1.1 counts a ``LANE_MASK`` word as an opcode error and drops it,
+  so firmware must know which release it drives.
+
 Scan
 ----
 
@@ -223,13 +308,15 @@ Synchronizer stages are plain flops and lie on no chain.
      - 2,098 and 2,097
    * - 8 and 9
      - the top's ``core_clk`` registers
-     - 1,070 and 1,069
+     - 1,074 and 1,073
    * - ``10 + N``
      - lane ``N``'s ``rx_clkN`` registers
      - 124
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The longest chain
-sets the shift length of a pattern.
+sets the shift length of a pattern. The lane mask ECO put the four shadow
+mask registers into chain 8 and the four registers in force into chain 9, so
+release 1.1's chains 8 and 9 are four flops shorter.
 
 Power
 -----
@@ -274,7 +361,10 @@ Views
 ``make views`` builds the hand-off views of ``pcc_top`` from its final
 database and GDS into ``build/views/pcc_top``, and ``make views
 VIEW_BLOCK=pcc_part`` those of the partition into ``build/views/pcc_part``.
-The final stage runs first where its inputs have changed.
+The final stage runs first where its inputs have changed. The views of
+``pcc_top`` come from the lane mask ECO's layout
+(``build/pcc_top_lane_mask``), which is the one handed off in release 1.2.
+The partition's views are the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -367,29 +457,67 @@ instantiates each model in a wrapper with the block's ports, where every
 port must meet a model pin and the least insertion of a clock pin may not
 exceed its greatest. The report lines go to ``build/views/pcc_top/check.txt``.
 
+The parasitics cover every net that has wire in the layout. A timer that
+reads them finds drivers without parasitics at both levels. None of them has
+a load, so its net has no wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drivers
+     - count
+     - reason
+   * - ``pcc_top``
+     - input ports ``cmd_data[27:19]``
+     - 9
+     - the command decoder ignores these bits, so nothing connects to the pins
+   * - ``pcc_part``
+     - ``B_DOUT[31:0]`` of each two-port SRAM macro
+     - 128
+     - port B only writes, and its read data pins are left open
+
+The physical netlist gives each open ``B_DOUT`` pin its own wire (``_NC1`` to
+``_NC128``), which the timer counts as a driver. The read-back excuses a
+driver without parasitics only when it is the one pin or port on its net, and
+it prints how many it excused by class. It fails on a driver that has a load
+and no parasitics, and on parasitics that miss a pin.
+
 Sign-off
 --------
 
-The block is signed off. On the release layout (record R17) the sign-off
-command ends in ``SIGNOFF PASS`` at both levels, the pending list is empty
-and our own checks pass, flat timing of both levels in both modes among
-them.
+Release 1.2 is signed off. One ``make signoff`` from an empty build folder
+builds both levels and the lane mask ECO (record R19). The sign-off command
+ends in ``SIGNOFF PASS`` for the partition, for release 1.1's top and for the
+ECO's layout, whose configuration ``signoff/pcc_top_lane_mask.toml`` has the
+top's limits, a frozen table against release 1.1's final database and its
+own targets. Our own checks pass on the ECO's layout, flat timing of both
+levels in both modes among them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - release layout
+     - release 1.1
+     - release 1.2
    * - ``core_clk`` setup, ``func``, slow
      - slack at least 0
      - +0.075 ns
+     - +0.074 ns
    * - ``core_clk`` hold, ``func``, fast
      - slack at least 0
      - +0.100 ns
+     - +0.098 ns
    * - hold in scan shift, slow and fast
      - slack at least 0
      - +0.307 ns, +0.100 ns
+     - +0.307 ns, +0.098 ns
    * - flat timing of both levels, worst setup and hold
      - slack at least 0
      - +0.010 ns at slow, +0.089 ns at fast
+     - +0.010 ns at slow, +0.089 ns at fast
+   * - cells that the ECO adds, removes, resizes and moves
+     - at most 60, 0, 0, 0
+     -
+     - 52, 0, 0, 0

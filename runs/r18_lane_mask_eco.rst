@@ -93,7 +93,9 @@ first repeater of each route now comes as much sooner as the parity branch is
 long, and 125 um from the register at the latest. That added two repeaters,
 to lanes 2 and 3.
 
-The fourth run is the ECO as it stands. Its sign-off ends in::
+The fourth run is the ECO as it stands. ``runs/pcc_top_lane_mask_final.png``
+shows its cells and the wires of their nets in red, the four mask routes
+down the channels among them. Its sign-off ends in::
 
     PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
@@ -159,7 +161,10 @@ lane report and TM2.bR.
 What was not checked
 --------------------
 
-* The kit's strict antenna deck was not run on the ECO's GDS.
+* The kit's strict antenna deck (the form in the sign-off notes) found on
+  the ECO's GDS the same two nets as on release 1.1's, at cumulative Metal3
+  ratios 200.2 and 202.7, where up to 220 may stand, and no other. No
+  planted fault was tried on that deck.
 * The ECO's bench checks that frame 0 after a core reset counts a lane that
   an early ``LANE_MASK`` would mask in an epoch where ``FRAME_END`` follows
   1,500 cycles later. In the exact sequence ``LANE_MASK`` then

@@ -8,7 +8,7 @@ tree is not yet repaired. DRC is the router's count.
 
 The pictures are drawn by ``flow/image.py`` (``make images``), and
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` for
-each level.
+each configuration.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +287,36 @@ each level.
      - c44dfbe
      - ``pcc_top_lane_mask``
      - lane mask ECO, fourth run, sign-off
+     - +0.074
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 366,407
+   * - R19
+     - c44dfbe
+     - ``pcc_part``
+     - release 1.2, sign-off
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R19
+     - c44dfbe
+     - ``pcc_top``
+     - release 1.2, release 1.1's top, sign-off
+     - +0.075
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 365,233
+   * - R19
+     - c44dfbe
+     - ``pcc_top_lane_mask``
+     - release 1.2, lane mask ECO, sign-off
      - +0.074
      - 0
      - +0.098
