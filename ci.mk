@@ -2,9 +2,11 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 CI := build/ci
 
-.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top
+.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top \
+        ci-synth-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125
 
-ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top
+ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top \
+    ci-synth-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125
 
 # MODEL AND CASES
 # The cases are generated files, so regenerating them must leave the checkout unchanged.
@@ -39,3 +41,28 @@ ci-early-part: $(PART)/3_place.odb
 
 ci-early-top: $(TOP)/1_synth.v $(PART)/abstract/pcc_part.lef
 	signoff run signoff/pcc_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top.early
+
+# 125 MHZ GRADE
+# The grade runs the lane mask's RTL, whose mutants ci-function-lane-mask already draws, so its
+# benches and coverage run here without them. Its levels are built by a make of their own, since
+# PART and TOP follow GRADE.
+ci-synth-125: lane-mask-source
+	$(MAKE) GRADE=125 synth-part synth-top
+
+ci-function-part-125: grade-125-designs
+	signoff run signoff/pcc_part_125.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_part_125.function
+
+ci-function-top-125: grade-125-designs
+	signoff run signoff/pcc_top_125.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_125.function
+
+# The grade's partition is placed for its stitched scan ports, which its early run judges, and
+# for the view that the top's early run reads.
+ci-place-part-125: ci-synth-125
+	$(MAKE) GRADE=125 place-part check-floorplan-part check-timing-part abstract-part
+
+ci-early-part-125: ci-place-part-125 grade-125-designs
+	signoff run signoff/pcc_part_125.toml --early build/pcc_part_125/3_place.odb -j $(SIGNOFF_JOBS) --out $(CI)/pcc_part_125.early
+
+ci-early-top-125: ci-place-part-125 grade-125-designs
+	signoff run signoff/pcc_top_125.toml --early build/pcc_top_125/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_125.early \
+	    -D partition_views=build/pcc_part_125/abstract -D partition_typical=build/pcc_part_125/abstract/pcc_part_typical.lib

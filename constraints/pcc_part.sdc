@@ -10,11 +10,22 @@ if {$mode ni {func shift}} {
     error "pcc_part.sdc: unknown mode $mode"
 }
 
+# CORE CLOCK PERIOD
+# The 125 MHz grade reads the same constraints with CORE_PERIOD set to 8.0, as a Tcl or an
+# environment variable, like the mode.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.51
+}
+
 # CLOCK
 # The top drives core_clk from its clock mux, so the partition sees scan_clk on the same port in shift.
 if {$mode eq "func"} {
     set clock core_clk
-    create_clock -name core_clk -period 8.51 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
 } else {
     set clock scan_clk
     create_clock -name scan_clk -period 40.0 [get_ports core_clk]

@@ -11,9 +11,20 @@ if {$mode ni {func shift}} {
 }
 set lanes {0 1 2 3}
 
+# CORE CLOCK PERIOD
+# The 125 MHz grade reads the same constraints with CORE_PERIOD set to 8.0, as a Tcl or an
+# environment variable, like the mode.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.51
+}
+
 # CLOCKS
 if {$mode eq "func"} {
-    create_clock -name core_clk -period 8.51 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
     set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
     foreach lane $lanes {

@@ -34,6 +34,9 @@ def read_settings(path):
     """The 'set NAME VALUE' lines of a setup file; a value must be a number, a word or a braced list."""
     settings = {}
     text = open(path).read()
+    # A grade's setup sources release 1.2's and then sets its own values.
+    for match in re.finditer(r"^source (\S+\.tcl)$", text, re.M):
+        settings.update(read_settings(match.group(1)))
     for match in re.finditer(r"^set (\w+) (.+?)$", text, re.M):
         name, value = match.group(1), match.group(2).strip()
         if value.startswith("{"):

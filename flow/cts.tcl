@@ -39,6 +39,12 @@ report_clock_sinks
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
+if {[info procs after_setup_repair] ne ""} {
+    after_setup_repair placement $cts_setup_margin
+}
+if {[info procs before_hold_repair] ne ""} {
+    before_hold_repair $cts_hold_margin $cts_setup_margin hold_cts
+}
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,9 @@ if {$source eq "5_route"} {
 } else {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
+if {[info procs before_hold_repair] ne ""} {
+    before_hold_repair 0.10 0.05 hold_$stage
+}
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent $hold_buffer_percent
 
 # ELECTRICAL LIMITS

@@ -54,7 +54,7 @@ set layout_gds [list $platform_dir/gds/sg13g2_stdcell.gds $sram_gds]
 foreach block $blocks {
     set name [lindex $block 0]
     lappend layout_lefs [file normalize [lindex $block 1]]
-    set gds build/$name/6_final.gds
+    set gds [expr {[info exists partition_layout] ? "$partition_layout/6_final.gds" : "build/$name/6_final.gds"}]
     if {![file exists $gds]} {
         error "no layout of $name at $gds"
     }

@@ -33,6 +33,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+if {[info procs after_setup_repair] ne ""} {
+    after_setup_repair global_routing $route_setup_margin
+}
+if {[info procs before_hold_repair] ne ""} {
+    before_hold_repair $route_hold_margin $route_setup_margin hold_route
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

@@ -5,8 +5,8 @@ TOP_THREADS ?= 6
 TOP_OPENROAD ?= openroad -threads $(TOP_THREADS) -no_init -exit
 TOP_STAGE_LINES := grep -E "^(GRID|PARTITION|CLOCK|SKEW|SRAM_CLOCK|ANTENNA|GDS|clock_|lane|wns|tns|hold|delay_cells|instances|cell_area|ECO)|Error|GRT-0096|DRT-0199|ANT-0002"
 
-TOP_CLOCK_TCL := flow/pcc_top/setup.tcl flow/pcc_top/clock.tcl constraints/pcc_top.sdc $(LIB_TCL)
-TOP_RUN := PARTITION_VIEWS=$(PARTITION_VIEWS) BLOCK=pcc_top $(TOP_OPENROAD)
+TOP_CLOCK_TCL := $(TOP_SETUP) flow/pcc_top/clock.tcl $(if $(GRADE),flow/$(TOP_BLOCK)/clock.tcl $(GRADE_TCL)) constraints/pcc_top.sdc $(LIB_TCL)
+TOP_RUN := PARTITION_VIEWS=$(PARTITION_VIEWS) BLOCK=$(TOP_BLOCK) $(TOP_OPENROAD)
 
 .PHONY: cts-top route-top eco-top final-top
 

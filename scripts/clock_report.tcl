@@ -2,7 +2,52 @@ source [file dirname [info script]]/lib/levels.tcl
 
 set insertion_limit 5.1
 set skew_limit 0.7
+set sram_offset_limit [levels::env SRAM_OFFSET_LIMIT_NS 0.0]
 set rows {}
+set sram_rows {}
+
+if {![string is double -strict $sram_offset_limit]} {
+    puts "CLOCK FAIL: SRAM_OFFSET_LIMIT_NS must be a number of ns, not '$sram_offset_limit'"
+    exit 1
+}
+
+# SRAM READ OFFSET
+# Each macro clock pin that launches read data is set against every register that its DOUT pins
+# reach through logic. The offset is the clock pin's late arrival less the register's early one,
+# with the derate on the clock path that both share given back as the timer's pessimism removal
+# does. A positive offset is an SRAM clock later than its capture flop.
+proc clock_offset {launch_pin capture_pin launch_steps capture_steps} {
+    if {[lsearch -exact $launch_steps $launch_pin] < 0} {
+        error "the read path from [get_full_name $launch_pin] does not start at that pin"
+    }
+    set credit 0.0
+    foreach launch_step $launch_steps capture_step $capture_steps {
+        if {$launch_step ne $capture_step} break
+        set credit [expr {[get_property $launch_step arrival_max_rise] - [get_property $launch_step arrival_min_rise]}]
+    }
+    return [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_min_rise] - $credit}]
+}
+
+# An arrival query drops the paths that find_timing_paths gave, so their pins are read first.
+proc read_offsets {macro} {
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set offsets {}
+    foreach clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"] {
+        set reads {}
+        foreach path [find_timing_paths -from $clock_pin -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            if {![$path is_check]} {
+                error "[get_full_name $clock_pin] reads into [get_full_name [$path pin]], which no register check times"
+            }
+            lappend reads [list [get_property $path endpoint_clock_pin] [lreverse [[$path path] pins]] [lreverse [[$path target_clk_path] pins]]]
+        }
+        foreach read $reads {
+            lassign $read capture_pin launch_steps capture_steps
+            set offset [clock_offset $clock_pin $capture_pin $launch_steps $capture_steps]
+            lappend offsets [list $offset [get_property $clock_pin lib_pin_name] [get_full_name [get_cells -of_objects $capture_pin]]]
+        }
+    }
+    return $offsets
+}
 
 proc clock_report {} {
     set corner [levels::corner]
@@ -71,6 +116,33 @@ proc clock_report {} {
         puts [format "CLOCK FAIL skew %.3f ns over %.1f ns at %s" $skew $::skew_limit $corner]
         incr failures
     }
+
+    # SRAM CLOCK AGAINST ITS CAPTURE FLOPS
+    set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    if {![llength $macros]} {
+        error "no SRAM macro in $levels::design"
+    }
+    foreach macro $macros {
+        set name [get_full_name $macro]
+        set offsets [lsort -real -index 0 [read_offsets $macro]]
+        set flops [lsort -unique [lmap offset $offsets { lindex $offset 2 }]]
+        if {![llength $flops]} {
+            set row [format "CLOCK SRAM ROW %s %s 0 - - -" $corner $name]
+            puts "CLOCK FAIL sram $name reads into no register at $corner"
+            incr failures
+        } else {
+            lassign [lindex $offsets end] worst clock_pin flop
+            set row [format "CLOCK SRAM ROW %s %s %d %.3f %s %s" $corner $name [llength $flops] $worst $clock_pin $flop]
+            if {$worst > $::sram_offset_limit} {
+                puts [format "CLOCK FAIL sram %s %s %.3f ns later than %s, over %.3f ns at %s" \
+                    $name $clock_pin $worst $flop $::sram_offset_limit $corner]
+                incr failures
+            }
+        }
+        puts $row
+        lappend ::sram_rows $row
+    }
+
     if {[llength $hardened]} {
         puts "CLOCK FAIL [llength $hardened] hardened blocks hide their insertion: run flat with both levels"
         incr failures
@@ -134,6 +206,40 @@ proc print_table {lines corners} {
     return $missing
 }
 
+# One row a macro at each corner, with its worst capture flop.
+proc print_sram_table {lines corners} {
+    set rows {}
+    foreach line $lines {
+        if {[regexp {^CLOCK SRAM ROW (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> corner macro flops offset clock_pin flop]} {
+            dict set rows $macro $corner [list $flops $offset $clock_pin $flop]
+        }
+    }
+    set missing 0
+    puts [format "CLOCK SRAM read clock offset in func, SRAM clock pin late less capture flop early with their common path credited, limit %.3f ns" $::sram_offset_limit]
+    puts [format "CLOCK SRAM %-56s %-6s %6s %10s  %s" macro corner flops offset_ns "clock pin and worst capture flop"]
+    foreach corner $corners {
+        if {![llength [lsearch -all -regexp $lines "^CLOCK SRAM ROW $corner "]]} {
+            puts "CLOCK FAIL no SRAM result at $corner"
+            incr missing
+        }
+    }
+    foreach macro [lsort -dictionary [dict keys $rows]] {
+        foreach corner $corners {
+            if {![dict exists $rows $macro $corner]} {
+                puts "CLOCK FAIL sram $macro has no result at $corner"
+                incr missing
+                continue
+            }
+            lassign [dict get $rows $macro $corner] flops offset clock_pin flop
+            if {[string is double -strict $offset]} {
+                set offset [format %.3f $offset]
+            }
+            puts [format "CLOCK SRAM %-56s %-6s %6d %10s  %s %s" $macro $corner $flops $offset $clock_pin $flop]
+        }
+    }
+    return $missing
+}
+
 # Without CORNER, each corner runs in a session of its own.
 if {[levels::env CORNER] eq ""} {
     set failed 0
@@ -141,7 +247,7 @@ if {[levels::env CORNER] eq ""} {
     foreach result [levels::each_session {{CORNER slow} {CORNER fast}}] {
         lassign $result setting status output
         foreach line [split $output "\n"] {
-            if {[string match "CLOCK ROW *" $line]} {
+            if {[string match "CLOCK ROW *" $line] || [string match "CLOCK SRAM ROW *" $line]} {
                 lappend lines $line
             } elseif {[string match "CLOCK FAIL*" $line] || [string match "CLOCK u_part* block pin *" $line]} {
                 puts $line
@@ -154,11 +260,17 @@ if {[levels::env CORNER] eq ""} {
     if {[print_table $lines {slow fast}]} {
         set failed 1
     }
+    if {[print_sram_table $lines {slow fast}]} {
+        set failed 1
+    }
     puts [expr {$failed ? "CLOCK FAIL" : "CLOCK PASS"}]
     exit $failed
 }
 set failed [catch {clock_report} failures]
 if {!$failed && [print_table $rows [list [levels::env CORNER]]]} {
+    incr failures
+}
+if {!$failed && [print_sram_table $sram_rows [list [levels::env CORNER]]]} {
     incr failures
 }
 if {$failed} {

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/lib/levels.tcl
 
 set modes {func shift}
-set report_dir build/checks/flat_timing
+set report_dir [levels::env REPORT_DIR build/checks/flat_timing]
 
 # Worst slack of the endpoints in each copy of the partition and in the top's own logic.
 proc region_slacks {delay} {

@@ -152,6 +152,8 @@ proc trim_clock_skew {{estimate 1} {prefix clkskew}} {
         set latest 0.0
         set groups {}
         foreach net [clock_tree_nets $port_net] {
+            # A level may keep subtrees of its own out of the trim.
+            if {[info exists ::trim_skip_pattern] && [string match $::trim_skip_pattern [$net getName]]} continue
             set sinks {}
             set driver ""
             set inner 0

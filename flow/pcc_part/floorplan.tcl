@@ -24,6 +24,12 @@ while 1 {
     if {4 * $die_width_um + $top_width_extra_um <= $top_aspect * ($die_height_um + $top_height_extra_um)} break
     set core_height_um [expr {$core_height_um + $row_um}]
 }
+# The 125 MHz grade keeps release 1.2's outline, so that it drops into the same chip floorplan.
+if {[info exists core_size_um]} {
+    lassign $core_size_um core_width_um core_height_um
+    set die_width_um [expr {$core_width_um + 2 * $core_margin_x_um}]
+    set die_height_um [expr {$core_height_um + 2 * $core_margin_y_um}]
+}
 puts [format "FLOORPLAN cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $cell_area_um2 $core_width_um $core_height_um $die_width_um $die_height_um \
     [expr {100.0 * $cell_area_um2 / ($core_width_um * $core_height_um - $macro_area_um2)}]]

@@ -496,6 +496,8 @@ proc own_sink_groups {corner} {
         lappend nets {*}[clock_tree_nets $root]
     }
     foreach net $nets {
+        # A level may keep subtrees of its own out of the trim.
+        if {[info exists ::trim_skip_pattern] && [string match $::trim_skip_pattern [$net getName]]} continue
         set sinks {}
         set driver ""
         set inner 0

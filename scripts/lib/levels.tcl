@@ -121,10 +121,12 @@ namespace eval levels {
         if {[string match RM_IHPSG13_* $master]} {
             return [sram_lib $master $corner]
         }
-        # PART_LIB may hold {corner}. The routed partition's views come before the placed one's abstract.
+        # PART_LIB may hold {corner}. Without it, the routed partition's views in PART_DIR come
+        # before the placed one's abstract.
         if {$master eq $partition_master} {
-            set views [expr {[file exists build/pcc_part/views/pcc_part_$corner.lib] ? "views" : "abstract"}]
-            set lib [string map [list "{corner}" $corner] [env PART_LIB build/pcc_part/$views/pcc_part_$corner.lib]]
+            set part_dir [env PART_DIR build/pcc_part]
+            set views [expr {[file exists $part_dir/views/pcc_part_$corner.lib] ? "views" : "abstract"}]
+            set lib [string map [list "{corner}" $corner] [env PART_LIB $part_dir/$views/pcc_part_$corner.lib]]
             if {![file exists $lib]} {
                 error "no timing view $lib for $master"
             }

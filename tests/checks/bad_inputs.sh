@@ -1,7 +1,7 @@
 #!/bin/bash
 # Every check script must fail on its bad input. Development databases come from build/.
 cd "$(dirname "$0")/../.."
-bad=build/checks/bad
+bad=${BAD_DIR:-build/checks/bad}
 mkdir -p $bad
 passed=0
 failed=0
@@ -44,6 +44,32 @@ if [ -s "$top_odb" ]; then
 else
     echo "bad input clock_skewed and lane_skewed: no top database to skew"
     failed=$((failed + 2))
+fi
+
+# SRAM CLOCK
+# One of the partition's macros gets its clock through a delay cell. Both runs take a limit of
+# 0.4 ns, above the good partition's offsets, so that the planted macro alone must fail.
+part_odb=build/pcc_part/6_final.odb
+if [ -s "$part_odb" ] && ODB=$part_odb OUT=$bad/pcc_part_sram_clock_late.odb \
+    openroad -no_init -exit tests/checks/sram_clock_late.tcl > $bad/sram_clock_late_make.log 2>&1; then
+    late_macro=$(sed -n 's/^delayed \([^ ]*\) .*/\1/p' $bad/sram_clock_late_make.log)
+    if ! SRAM_OFFSET_LIMIT_NS=0.4 ODB=$part_odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl > $bad/sram_clock_good.log 2>&1; then
+        echo "bad input sram_clock_late: the good partition fails too, $(grep -E 'FAIL' $bad/sram_clock_good.log | head -1)"
+        failed=$((failed + 1))
+    elif SRAM_OFFSET_LIMIT_NS=0.4 ODB=$bad/pcc_part_sram_clock_late.odb CORNER=slow \
+        openroad -no_init -exit scripts/clock_report.tcl > $bad/sram_clock_late.log 2>&1; then
+        echo "bad input sram_clock_late: the check passed"
+        failed=$((failed + 1))
+    elif [ "$(grep -c '^CLOCK FAIL [^(]' $bad/sram_clock_late.log)" -ne 1 ] || ! grep -qF "CLOCK FAIL sram $late_macro " $bad/sram_clock_late.log; then
+        echo "bad input sram_clock_late: did not fail on the clock of $late_macro alone, $(grep -E 'FAIL' $bad/sram_clock_late.log | head -1)"
+        failed=$((failed + 1))
+    else
+        echo "bad input sram_clock_late: $(grep -F 'CLOCK FAIL sram' $bad/sram_clock_late.log)"
+        passed=$((passed + 1))
+    fi
+else
+    echo "bad input sram_clock_late: no partition database to delay a macro clock in"
+    failed=$((failed + 1))
 fi
 
 # FLAT TIMING
