@@ -3,10 +3,10 @@ SIGNOFF_JOBS ?= 8
 CI := build/ci
 
 .PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top \
-        ci-synth-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125
+        ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125
 
 ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top \
-    ci-synth-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125
+    ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125
 
 # MODEL AND CASES
 # The cases are generated files, so regenerating them must leave the checkout unchanged.
@@ -48,6 +48,10 @@ ci-early-top: $(TOP)/1_synth.v $(PART)/abstract/pcc_part.lef
 # PART and TOP follow GRADE.
 ci-synth-125: lane-mask-source
 	$(MAKE) GRADE=125 synth-part synth-top
+
+ci-model-125: grade-125-source
+	cd $(GRADE_125_SOURCE) && $(PYTHON) tests/test_model.py
+	cd $(GRADE_125_SOURCE) && CORE_PERIOD_PS=$(GRADE_125_PERIOD_PS) $(PYTHON) tests/test_model.py
 
 ci-function-part-125: grade-125-designs
 	signoff run signoff/pcc_part_125.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_part_125.function

@@ -35,9 +35,9 @@ signoff: signoff-1.2 signoff-125
 signoff-1.2: signoff-lane-mask
 	$(MAKE) -k own-checks
 
-# The grade's make reads the lane mask's patched sources, which this make builds first and the
-# grade's leaves alone.
-signoff-125: lane-mask-source
+# The grade's make reads the lane mask's patched sources and the grade's descriptions, which this
+# make builds first and the grade's leaves alone.
+signoff-125: lane-mask-source grade-125-designs
 	$(MAKE) GRADE=125 signoff-grade
 
 signoff-grade: signoff-top
