@@ -2,7 +2,10 @@ source flow/lib/platform.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 set check $::env(VIEW_CHECK)
-set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : "build/views/$design"}]
+# A speed grade's level, such as pcc_top_125, names its views and their cells after itself.
+set view $::env(BLOCK)
+set grade [string range $view [string length $design] end]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : "build/views/$view"}]
 set check_dir $view_dir/check
 file mkdir $check_dir
 
@@ -70,28 +73,53 @@ proc port_bits {ports} {
     return $bits
 }
 
-proc read_corner_libs {corner} {
+# HARDENED BLOCKS
+# A grade's top instantiates the grade's partition by its view name, so it is read with the
+# partition's hand-off views of each mode. Release 1.2's top reads the flow's own views.
+proc block_view_dir {} {
+    if {![info exists ::env(VIEW_PARTITION_DIR)] || $::env(VIEW_PARTITION_DIR) eq ""} {
+        error "VIEW_PARTITION_DIR names no folder of the partition's views"
+    }
+    return $::env(VIEW_PARTITION_DIR)
+}
+
+proc block_lef {block} {
+    lassign $block name lef
+    if {$::grade eq ""} {
+        return $lef
+    }
+    return [block_view_dir]/$name$::grade.lef
+}
+
+proc block_lib {block mode corner} {
+    lassign $block name lef
+    if {$::grade eq ""} {
+        return [file dirname $lef]/${name}_$corner.lib
+    }
+    return [block_view_dir]/$name${::grade}_${mode}_$corner.lib
+}
+
+proc read_corner_libs {corner {mode func}} {
     read_liberty $::cell_lib($corner)
     foreach master $::macros {
         read_liberty [sram_lib $master $corner]
     }
     foreach block $::blocks {
-        lassign $block name lef libs
-        read_liberty [file dirname $lef]/${name}_$corner.lib
+        read_liberty [block_lib $block $mode $corner]
     }
 }
 
 proc check_lef {} {
-    set lef [view_file $::design.lef]
-    set ports [port_bits [netlist_ports [view_file $::design.v] $::design]]
+    set lef [view_file $::view.lef]
+    set ports [port_bits [netlist_ports [view_file $::view.v] $::view]]
     read_lef $::tech_lef
     capture {read_lef $lef}
-    set master [[ord::get_db] findMaster $::design]
+    set master [[ord::get_db] findMaster $::view]
     if {$master eq "NULL"} {
-        error "$lef defines no macro $::design"
+        error "$lef defines no macro $::view"
     }
     if {[$master getType] ne "BLOCK"} {
-        error "$::design is of class [$master getType], not BLOCK"
+        error "$::view is of class [$master getType], not BLOCK"
     }
 
     # PINS
@@ -162,13 +190,13 @@ proc check_lef {} {
         }
     }
     puts [format "VIEWS lef %s: %.2f x %.2f um, %d signal pins as in the netlist, VDD and VSS on %s, obstructions on %s" \
-        $::design [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
+        $::view [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
         [llength $signals] $highest [join [lmap layer $routing { expr {[dict exists $obstructed $layer] ? $layer : [continue]} }] " "]]
 }
 
 # The netlist with physical cells, as a layout tool reads it.
 proc check_physical_netlist {} {
-    set netlist [view_file ${::design}_physical.v]
+    set netlist [view_file ${::view}_physical.v]
     read_corner_libs slow
     read_lef $::tech_lef
     read_lef $::cell_lef
@@ -176,10 +204,10 @@ proc check_physical_netlist {} {
         read_lef [sram_lef $master]
     }
     foreach block $::blocks {
-        read_lef [lindex $block 1]
+        read_lef [block_lef $block]
     }
     capture {read_verilog $netlist}
-    no_warnings "link of $netlist" [capture {link_design $::design}]
+    no_warnings "link of $netlist" [capture {link_design $::view}]
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
         set type [[$inst getMaster] getType]
@@ -188,16 +216,16 @@ proc check_physical_netlist {} {
     if {![dict exists $counts physical]} {
         error "$netlist holds no physical-only cell"
     }
-    puts "VIEWS physical netlist $::design: [dict get $counts logic] cells with logic, [dict get $counts physical] physical-only"
+    puts "VIEWS physical netlist $::view: [dict get $counts logic] cells with logic, [dict get $counts physical] physical-only"
 }
 
 # The logical netlist, as simulation and equivalence read it, timed without parasitics.
 proc check_logic {} {
-    set netlist [view_file $::design.v]
-    set sdc [view_file ${::design}_func.sdc]
+    set netlist [view_file $::view.v]
+    set sdc [view_file ${::view}_func.sdc]
     read_corner_libs slow
     read_verilog $netlist
-    no_warnings "link of $netlist" [capture {link_design $::design}]
+    no_warnings "link of $netlist" [capture {link_design $::view}]
     no_warnings $sdc [capture {read_sdc $sdc}]
     report_checks -path_delay max
     set setup [sta::worst_slack -max]
@@ -205,7 +233,7 @@ proc check_logic {} {
         error "no constrained path in $netlist"
     }
     puts [format "VIEWS logical netlist %s: %d cells, setup %.3f ns at slow without parasitics" \
-        $::design [llength [get_cells *]] $setup]
+        $::view [llength [get_cells *]] $setup]
 }
 
 # DRIVERS WITHOUT PARASITICS
@@ -274,13 +302,29 @@ proc unannotated_drivers {} {
 # The whole netlist with a mode's SDC and a corner's parasitics, as a timer reads them. The
 # parasitics hold the antenna diodes' pins, so they go with the netlist that keeps them.
 proc check_timing {mode corner} {
-    set netlist [view_file ${::design}_physical.v]
-    set sdc [view_file ${::design}_$mode.sdc]
-    set spef [view_file ${::design}_$corner.spef]
-    read_corner_libs $corner
+    set netlist [view_file ${::view}_physical.v]
+    set sdc [view_file ${::view}_$mode.sdc]
+    set spef [view_file ${::view}_$corner.spef]
+    read_corner_libs $corner $mode
     read_verilog $netlist
-    no_warnings "link of $netlist" [capture {link_design $::design}]
+    no_warnings "link of $netlist" [capture {link_design $::view}]
     no_warnings "$sdc" [capture {read_sdc $sdc}]
+    # read_spef leaves the design's name and the cells of its pins unread.
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*DESIGN "([^"]*)"$} $text -> name] || $name ne $::view} {
+        error "$spef names no design $::view"
+    }
+    set masters {}
+    foreach {- master} [regexp -all -inline -line {^\*I \S+ [IOB] \*D (\S+)$} $text] {
+        dict set masters $master 1
+    }
+    foreach master [dict keys $masters] {
+        if {![llength [get_lib_cells -quiet */$master]]} {
+            error "$spef gives pins of cell $master, which no library holds"
+        }
+    }
     no_warnings "$spef" [capture {read_spef $spef}]
     set excused [unannotated_drivers]
     report_checks -path_delay max
@@ -292,28 +336,28 @@ proc check_timing {mode corner} {
     }
     set unloaded [lmap {class count} $excused { format "%d %s" $count $class }]
     puts [format "VIEWS timing %s %s %s: %d cells, %d clocks, %d drivers without parasitics, each without a load (%s), setup %.3f ns, hold %.3f ns" \
-        $::design $mode $corner [llength [get_cells *]] [llength [all_clocks]] [tcl::mathop::+ 0 {*}[dict values $excused]] \
+        $::view $mode $corner [llength [get_cells *]] [llength [all_clocks]] [tcl::mathop::+ 0 {*}[dict values $excused]] \
         [expr {[llength $unloaded] ? [join $unloaded ", "] : "none"}] $setup $hold]
 }
 
 # The timing model as the integrator reads it, in an instance of a wrapper with the block's ports.
 proc check_liberty {mode corner} {
-    set lib [view_file ${::design}_${mode}_$corner.lib]
-    set ports [netlist_ports [view_file $::design.v] $::design]
+    set lib [view_file ${::view}_${mode}_$corner.lib]
+    set ports [netlist_ports [view_file $::view.v] $::view]
     no_warnings $lib [capture {read_liberty $lib}]
-    set cell [get_lib_cells -quiet */$::design]
+    set cell [get_lib_cells -quiet */$::view]
     if {[llength $cell] != 1} {
-        error "$lib has no cell $::design"
+        error "$lib has no cell $::view"
     }
 
-    set harness $::check_dir/${::design}_${mode}_${corner}_harness.v
+    set harness $::check_dir/${::view}_${mode}_${corner}_harness.v
     set file [open $harness w]
     puts $file "module harness ([join [lmap port $ports { lindex $port 3 }] {, }]);"
     foreach port $ports {
         lassign $port direction msb lsb name
         puts $file [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
     }
-    puts $file "  $::design u_block ([join [lmap port $ports { format .%s(%s) [lindex $port 3] [lindex $port 3] }] {, }]);"
+    puts $file "  $::view u_block ([join [lmap port $ports { format .%s(%s) [lindex $port 3] [lindex $port 3] }] {, }]);"
     puts $file "endmodule"
     close $file
     read_verilog $harness
@@ -326,7 +370,7 @@ proc check_liberty {mode corner} {
         error "the model's [llength $pins] pins differ from the [llength $bits] port bits"
     }
     set clocks {}
-    foreach pin [get_lib_pins */$::design/*] {
+    foreach pin [get_lib_pins */$::view/*] {
         if {[get_property $pin is_clock]} {
             lappend clocks [get_full_name $pin]
         }
@@ -376,6 +420,10 @@ proc check_liberty {mode corner} {
     if {![llength $setup] || ![llength $hold]} {
         error "no path through the model"
     }
+    # The library is named as its file, which carries the level and so a grade.
+    if {![llength [get_libs -quiet [file rootname [file tail $lib]]]]} {
+        error "$lib holds no library [file rootname [file tail $lib]]"
+    }
     puts [format "VIEWS liberty %s: %d pins, %d arc sets, insertion %s, %d setup and %d hold endpoints timed" \
         [file tail $lib] [llength $pins] [llength [$cell timing_arc_sets]] \
         [join $insertions ", "] [llength $setup] [llength $hold]]
@@ -394,7 +442,7 @@ set failed [catch {
     }
 } message]
 if {$failed} {
-    puts "VIEWS FAIL $check $design $mode $corner: $message"
+    puts "VIEWS FAIL $check $view $mode $corner: $message"
     exit 1
 }
 exit 0

@@ -10,10 +10,63 @@ proc env_or {name default} {
     return $default
 }
 
+# VIEW NAMES
+# A speed grade's level, such as pcc_top_125, keeps release 1.2's module names in its flow and
+# sign-off. Its views carry the level's name as file, library and cell name instead, and the
+# grade's top instantiates the grade's partition by its own. BLOCK is the level.
+set view $::env(BLOCK)
+if {![string match $design* $view]} {
+    error "level $view is no grade of $design"
+}
+set grade [string range $view [string length $design] end]
+set renames {}
+if {$grade ne ""} {
+    dict set renames $design $view
+    foreach block $blocks {
+        dict set renames [lindex $block 0] [lindex $block 0]$grade
+    }
+}
+
+# Renames cells on the lines of a text file that begin with the prefix, a regular expression.
+# The list holds old name, new name and how often the old one must be found, or an empty count
+# for any number. The old name may not remain anywhere.
+proc rename_cells {source target prefix renames} {
+    set file [open $source]
+    fconfigure $file -translation binary
+    set text [read $file]
+    close $file
+    foreach {old new count} $renames {
+        set found [regsub -all -line "^($prefix)$old\\M" $text "\\1$new" text]
+        if {$found == 0 || ($count ne "" && $found != $count)} {
+            error "$source names $old $found times, not [expr {$count eq "" ? "at least once" : $count}]"
+        }
+        if {[regexp "\\m$old\\M" $text]} {
+            error "$source names $old where it is not renamed"
+        }
+    }
+    set file [open $target w]
+    fconfigure $file -translation binary
+    puts -nonewline $file $text
+    close $file
+}
+
+# Gives a grade's view its names in place; counts holds how often each old name stands in it.
+proc rename_view {path prefix counts} {
+    if {![dict size $::renames]} {
+        return
+    }
+    set renames {}
+    dict for {old count} $counts {
+        lappend renames $old [dict get $::renames $old] $count
+    }
+    rename_cells $path $path $prefix $renames
+    puts "VIEW $path names [join [lmap {old new count} $renames { string cat $new }] { and }]"
+}
+
 # VIEW_DB and VIEW_GDS may name another final layout of the block, and VIEW_DIR another folder.
 set final_db [env_or VIEW_DB [stage_path 6_final.odb]]
 set final_gds [env_or VIEW_GDS $build_dir/6_final.gds]
-set view_dir [env_or VIEW_DIR build/views/$design]
+set view_dir [env_or VIEW_DIR build/views/$view]
 file mkdir $view_dir
 foreach path [list $final_db $final_gds] {
     if {![file exists $path]} {
@@ -55,8 +108,15 @@ if {[info exists ::env(VIEW_CORNER)]} {
             error "a flat model takes one hardened block, not [llength $blocks]"
         }
         lassign [lindex $blocks 0] block block_lef
-        set ::env(TOP_NETLIST) $view_dir/${design}_physical.v
-        set ::env(TOP_SPEF) $view_dir/${design}_$corner.spef
+        # levels links pcc_top with pcc_part, so a grade's model reads a copy of its netlist
+        # under those names.
+        set ::env(TOP_NETLIST) $view_dir/${view}_physical.v
+        if {$grade ne ""} {
+            set ::env(TOP_NETLIST) $view_dir/logs/lib_${mode}_$corner.v
+            rename_cells $view_dir/${view}_physical.v $::env(TOP_NETLIST) {module | +} \
+                [list $view $design 1 $block$grade $block [llength $partitions]]
+        }
+        set ::env(TOP_SPEF) $view_dir/${view}_$corner.spef
         set ::env(PART_NETLIST) [env_or PARTITION_NETLIST build/$block/6_final.v]
         set ::env(PART_SPEF) [file dirname $block_lef]/${block}_$corner.spef
         unset -nocomplain ::env(ODB)
@@ -65,15 +125,18 @@ if {[info exists ::env(VIEW_CORNER)]} {
             error "levels loads pcc_top with $levels::partition_master at $levels::partition_instances, not $design with $block at $partitions"
         }
         levels::load_design $corner
+        if {$grade ne ""} {
+            file delete $::env(TOP_NETLIST)
+        }
         read_constraints $mode
     } else {
         read_db $final_db
         read_timing $macros [view_blocks [list $corner]] [list $corner]
         read_constraints $mode
-        read_spef $view_dir/${design}_$corner.spef
+        read_spef $view_dir/${view}_$corner.spef
     }
-    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $view_dir/${design}_${mode}_$corner.lib
-    puts "VIEW $view_dir/${design}_${mode}_$corner.lib"
+    write_timing_model -library_name ${view}_${mode}_$corner -cell_name $view $view_dir/${view}_${mode}_$corner.lib
+    puts "VIEW $view_dir/${view}_${mode}_$corner.lib"
     exit
 }
 
@@ -85,11 +148,12 @@ if {[info exists ::env(VIEW_MODE)]} {
     read_db $final_db
     read_timing $macros [view_blocks $view_corners] $view_corners
     foreach corner $view_corners {
-        read_spef -corner $corner $view_dir/${design}_$corner.spef
+        read_spef -corner $corner $view_dir/${view}_$corner.spef
     }
     read_constraints $mode
-    write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
-    puts "VIEW $view_dir/${design}_$mode.sdc"
+    write_sdc -no_timestamp $view_dir/${view}_$mode.sdc
+    rename_view $view_dir/${view}_$mode.sdc {current_design } [dict create $design 1]
+    puts "VIEW $view_dir/${view}_$mode.sdc"
     exit
 }
 
@@ -98,28 +162,47 @@ read_db $final_db
 read_timing $macros [view_blocks $view_corners] $view_corners
 
 # Each corner's parasitics are the one extraction with that corner's capacitance scale, and the
-# nominal file is the typical corner's.
-extract_corners $view_dir/$design $view_corners
-file delete $view_dir/$design.spef
-puts "VIEW $view_dir/${design}_{[join $view_corners ,]}.spef"
+# nominal file is the typical corner's. They name the design, and the cell of each pin.
+extract_corners $view_dir/$view $view_corners
+file delete $view_dir/$view.spef
+set spef_names [dict create $design 1]
+foreach block $blocks {
+    dict set spef_names [lindex $block 0] ""
+}
+foreach corner $view_corners {
+    rename_view $view_dir/${view}_$corner.spef {\*DESIGN "|\*I \S+ [IOB] \*D } $spef_names
+}
+puts "VIEW $view_dir/${view}_{[join $view_corners ,]}.spef"
 
-write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-puts "VIEW $view_dir/$design.lef"
+write_abstract_lef -bloat_occupied_layers $view_dir/$view.lef
+rename_view $view_dir/$view.lef {MACRO | +FOREIGN |END } [dict create $design 3]
+puts "VIEW $view_dir/$view.lef"
 
 # Fill, decap, tap and antenna cells carry no logic, so the logical netlist leaves them out.
 set counts {}
+set modules [dict create $design 1]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
         dict incr counts [$master getName]
     }
+    if {[dict exists $renames [$master getName]]} {
+        dict incr modules [$master getName]
+    }
 }
 set physical [lsort [dict keys $counts]]
-write_verilog $view_dir/${design}_physical.v
-write_verilog -remove_cells $physical $view_dir/$design.v
-puts "VIEW $view_dir/$design.v without [tcl::mathop::+ 0 {*}[dict values $counts]] physical-only cells of [llength $physical] masters"
-puts "VIEW $view_dir/${design}_physical.v"
+write_verilog $view_dir/${view}_physical.v
+write_verilog -remove_cells $physical $view_dir/$view.v
+rename_view $view_dir/${view}_physical.v {module | +} $modules
+rename_view $view_dir/$view.v {module | +} $modules
+puts "VIEW $view_dir/$view.v without [tcl::mathop::+ 0 {*}[dict values $counts]] physical-only cells of [llength $physical] masters"
+puts "VIEW $view_dir/${view}_physical.v"
 
-# The final stage streams the layout with every macro and hardened block merged in.
-file copy -force $final_gds $view_dir/$design.gds
-puts "VIEW $view_dir/$design.gds from $final_gds"
+# The final stage streams the layout with every macro and hardened block merged in. A grade's
+# copy renames the level and its blocks where they are defined and placed.
+if {$grade eq ""} {
+    file copy -force $final_gds $view_dir/$view.gds
+} else {
+    exec python3 flow/views_gds.py $final_gds $view_dir/$view.gds {*}[lmap {old new} $renames { string cat $old = $new }] >@ stdout
+}
+puts "VIEW $view_dir/$view.gds from $final_gds"
