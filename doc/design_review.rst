@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added the
 cases S-1 to S-4, and a check of every reset against the interface added S-5
-to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4.
+to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4,
+and a review of the 125 MHz speed grade after release 1.2 added SG-1 to SG-6.
 Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
@@ -279,3 +280,75 @@ lane mask ECO gave no severities, and we graded ECO-1 to ECO-4 ourselves.
        then ``FRAME_END`` after a core reset, in which frame 1's record does
        not count the lane, and an epoch whose frame 0 counts the lane that
        ``LANE_MASK`` sent first would mask
+   * - SG-1
+     - At 8.0 ns a macro read has 8.0 - 0.25 - 6.95 - 0.29 = 0.51 ns for its
+       wire and clock offset. A macro clock 0.45 ns later than its capture
+       flops, which the 0.7 ns skew limit allows, with 0.1 ns of derate on
+       1 ns of unshared clock path, leaves -0.04 ns on every bit of the
+       macro.
+     - high
+     - Each macro of the grade gets a subtree of its own. Its read capture
+       flops hang on leaves of one parent, eight to a leaf, and its clock
+       pins on a leaf of their own at the same depth, the strongest buffer
+       with the lightest load. The skew trim leaves the subtrees alone. The
+       top's 64 capture flops fill their parent, so the parent and the
+       macro's branch hang from one more buffer. Our clock report gives each
+       macro's offset at both corners, with the derate on the unshared path,
+       and fails on a macro clock later than any of its capture flops.
+     - ``make check-clock`` on both grade levels (R22) and its bad input, a
+       delay cell in front of one macro's clock, in
+       ``tests/checks/bad_inputs.sh``; sign-off's setup at slow on
+       ``pcc_part_125`` and ``pcc_top_125`` (R20 to R22)
+   * - SG-2
+     - Release 1.2's partition outline holds its netlist at 52% with 1.2% to
+       spare. A synthesis at 8.0 ns with more upsizing, hold cells and
+       duplicated drivers would start above 52% on the same outline.
+     - high
+     - Utilization governs. The grade's synthesis stays area-oriented, and
+       the grade's floorplan takes release 1.2's core of 1,012.80 x
+       1,379.70 um. Our floorplan check measures it there.
+     - ``make GRADE=125 check-floorplan-part`` in CI and in the grade's
+       record: 50.8% at the floorplan, the same netlist area as release 1.2
+       (R20)
+   * - SG-3
+     - With the grade on a separate target, a clean ``make signoff`` passes
+       while ``pcc_part_125`` and ``pcc_top_125`` were never built, and CI
+       has no database for their early checks.
+     - high
+     - ``make signoff`` builds release 1.2 and the grade side by side and
+       signs off all five configurations, then runs our own checks on each
+       grade's layout. ``make signoff-1.2`` and ``make signoff-125`` serve
+       day-to-day work. CI synthesizes the grade at 8.0 ns, runs its model
+       tests, benches and coverage at 8.0 ns and ``signoff run --early`` at
+       both grade levels.
+     - The release 1.3 run (R22) and ``.ci/run``
+   * - SG-4
+     - With insertion up to 5.1 ns, 5% derate costs about 0.25 ns, so the
+       command paths have about 3.2 ns and the result paths about 4.1 ns.
+     - medium
+     - The plan note gives the restated budgets. The command and result
+       flops stay at the north pins, and hold cells go at the load pins, so
+       the port no longer carries a delay cell that every load pays.
+     - Sign-off's setup on the port paths of ``pcc_top_125`` (R21, R22)
+   * - SG-5
+     - A pipeline stage added by a grade RTL patch would need new bench
+       runs, but the benches are locked.
+     - medium
+     - The grade needs no RTL patch. Its only patch is to the model, which
+       takes the core period and generates the cases at 8.0 ns with every
+       reset edge off the benches' sample instants. With the default period
+       the cases stay byte-identical to the lane mask copy's.
+     - The locked benches at ``+period_ns=8.0`` on the grade's copy: 10 runs
+       of the partition and 12 of the top, in CI and in the grade's sign-off
+       with gate simulation (R22)
+   * - SG-6
+     - The grade keeps the module names, so release 1.3 would hand off two
+       ``pcc_top`` and two ``pcc_part`` views with different timing, and a
+       chip database could mix them.
+     - medium
+     - The grade's views go to ``build/views/pcc_part_125`` and
+       ``build/views/pcc_top_125``. File names, Liberty libraries, cells,
+       LEF macros, netlist modules, GDS structures and SPEF headers carry
+       the grade. The layouts that sign-off reads keep ``pcc_part`` and
+       ``pcc_top``, as the integration notes say.
+     - ``make GRADE=125 views`` for both levels, read back (R22)

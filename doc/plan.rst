@@ -347,3 +347,70 @@ top-level bench drives all four lanes and both streams. The partition bench
 drives the partition's pins cycle by cycle, so forwarding and swap hazards are
 hit at exact distances. The design review (Design review) names the run that
 covers each finding.
+
+125 MHz speed grade
+-------------------
+
+A sensor variant runs ``core_clk`` at 125 MHz (8.0 ns). The grade is a second
+implementation of both levels, ``pcc_part_125`` and ``pcc_top_125``, with
+release 1.2's function: it synthesizes the lane mask's patched copy of the
+frozen RTL. Clock, mode, port and instance names, the partition and top
+outlines, macro placement, pin order and power grid are release 1.2's, so
+the grade drops into the same chip floorplan. Every target of the
+requirements holds at the grade except the ``core_clk`` period. The command
+and result budgets stay absolute delays, and ``rx_clk0`` to ``rx_clk3`` and
+``scan_clk`` keep their periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, slow corner with 5% derate
+     - release 1.2 (8.51 ns)
+     - grade (8.0 ns)
+   * - register to register, after 0.25 ns uncertainty
+     - 8.26 ns
+     - 7.75 ns
+   * - SRAM read: 6.95 ns clock to ``DOUT`` derated, into a scan flop at the
+       pins (setup 0.29 to 0.32 ns)
+     - about 1.0 ns for the wire and the clock offset
+     - about 0.5 ns
+   * - ``cmd_valid``, ``cmd_data`` in (4.3 ns) and ``cmd_ready`` out (4.3 ns),
+       less about 0.25 ns of clock derate
+     - about 3.7 ns
+     - about 3.2 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` out (3.4 ns), ``res_ready`` in
+     - about 4.6 ns
+     - about 4.1 ns
+   * - crossings, ``set_max_delay -ignore_clock_latency``
+     - 6.0 ns
+     - 6.0 ns, still under the period with 0.7 ns of skew
+
+Hold at fast, the lane windows, insertion, skew and FIFO occupancy do not
+depend on the period. Neither do the result latency in cycles nor the lane
+load.
+
+The flow builds the grade with release 1.2's rules and scripts
+(``make GRADE=125``), and the grade's settings and procedures lie in
+``flow/pcc_part_125``, ``flow/pcc_top_125`` and ``flow/grade``. Release 1.2
+calls none of them, so its layouts do not move. The SDCs take the period from
+``CORE_PERIOD``.
+
+* Synthesis stays area-oriented. The grade's netlist is the same size as
+  release 1.2's, 50.8% of release 1.2's partition core at the floorplan.
+* SRAM clocks: each macro's read capture flops hang on leaves of one parent,
+  and the macro's clock pins on a leaf of their own at the same depth, which
+  comes first. A macro clock that arrives after any of its capture flops,
+  with the derate on their unshared path, fails our clock report.
+* Hold cells go in front of the latest pin of each short path whose setup
+  slack pays for them, the endpoint where it can, so that no setup-critical
+  path through the same driver pays for them. Misses that no pin can pay for
+  are left to the stock hold repair, which keeps the setup margin.
+* Rebuffer chains that the setup repair strings on side paths are removed
+  after each repair, and the paths are repaired again by sizing.
+* The partition's clock gates get a buffer on their enable beside its
+  driver, since each gate moves to its branch's root buffer.
+* The one-cycle increment with same-bin forwarding and the one-bin-per-cycle
+  survival loop stay as the specification fixes them, and the grade carries
+  no RTL change. Its model takes the core period, and its cases are
+  generated at 8.0 ns, with every reset edge off the benches' sample
+  instants.

@@ -178,7 +178,9 @@ proc upsize_violators {} {
 # it is split: a buffer at the centroid of the farther half of its loads takes them over. Antenna
 # diodes added after routing also count, hence the 5% margin. The split is timed only by the next
 # extraction, so it mends a handful of nets and leaves more than that to the stage before.
-set eco_split_limit 20
+if {![info exists eco_split_limit]} {
+    set eco_split_limit 20
+}
 
 proc split_heavy_nets {} {
     set block [ord::get_db_block]

@@ -1,6 +1,11 @@
 source flow/pcc_part/clock.tcl
 source flow/grade/repair.tcl
 
+# CAPACITANCE LIMIT
+# At 8.0 ns the partition's last round found 21 pins within 5% of the 300 fF limit, over the
+# release's bound of 20 nets to split, and sign-off then read 310 fF on one of them.
+set eco_split_limit 40
+
 # SRAM CLOCKS
 set sram_read_pins {A_DOUT}
 source flow/grade/sram_clock.tcl
