@@ -11,6 +11,18 @@ pcc_part,setup_slack_ns,0.010111
 pcc_part,synth_cells,19980
 pcc_part,timed_endpoints,18448
 pcc_part,wire_length_um,1.4641e+06
+pcc_part_125,cell_area_um2,492089
+pcc_part_125,core_area_um2,1.39736e+06
+pcc_part_125,die_area_um2,1.41833e+06
+pcc_part_125,excepted_endpoints,0
+pcc_part_125,exceptions,6
+pcc_part_125,hold_slack_ns,0.092361
+pcc_part_125,period_ns,8
+pcc_part_125,power_mw,35.9836
+pcc_part_125,setup_slack_ns,0.049505
+pcc_part_125,synth_cells,19980
+pcc_part_125,timed_endpoints,18448
+pcc_part_125,wire_length_um,1.4834e+06
 pcc_top,bench_lane_load_pct,100
 pcc_top,bench_result_latency_cycles,2105
 pcc_top,cell_area_um2,365233
