@@ -76,7 +76,7 @@ own-checks: $(OWN_CHECKS)
 check-xcheck:
 	scripts/xcheck netlist $(TOP_FINAL) $(PART_FINAL) final$(if $(GRADE),_$(GRADE))
 check-scan: $(CHECK_CHAINS)
-	scripts/scan_check $(CHECK_CHAINS) pcc_top $(TOP_FINAL) $(PART_FINAL)
+	scripts/scan_check --name scan$(if $(GRADE),_$(GRADE)) $(CHECK_CHAINS) pcc_top $(TOP_FINAL) $(PART_FINAL)
 check-scan-members: $(CHECK_CHAINS)
 	scripts/scan_members $(CHECK_CHAINS) pcc_top $(TOP_FINAL) $(PART_FINAL)
 # The grade holds every macro clock to no later than its read capture flops. Release 1.2 was laid
