@@ -483,6 +483,119 @@ driver without parasitics only when it is the one pin or port on its net, and
 it prints how many it excused by class. It fails on a driver that has a load
 and no parasitics, and on parasitics that miss a pin.
 
+125 MHz speed grade
+-------------------
+
+Release 1.3 adds a second speed grade of release 1.2, ``pcc_top_125`` with
+its partition ``pcc_part_125``, for a sensor that runs ``core_clk`` at
+125 MHz (8.0 ns). It has release 1.2's function, the lane mask included, and
+release 1.2's outline, pins, macro places and supply grid, so it drops into
+the same place of the chip floorplan. Every other section of these notes
+holds for it, with 8.0 ns for ``core_clk`` in the ``func`` mode and the
+figures below in place of release 1.2's. Its figures come from the release
+1.3 run (record R22).
+
+Views and names
+~~~~~~~~~~~~~~~
+
+``make GRADE=125 views VIEW_BLOCK=pcc_part_125`` and then ``make GRADE=125
+views`` write the grade's views to ``build/views/pcc_part_125`` and
+``build/views/pcc_top_125``, built and read back as described under Views.
+The grade is named in every file, for example ``pcc_top_125.lef`` and
+``pcc_top_125_func_slow.lib``, so that a chip database cannot mix the two
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - in the grade's views
+   * - Liberty library
+     - ``pcc_top_125_MODE_CORNER``, ``pcc_part_125_MODE_CORNER``
+   * - Liberty cell, LEF macro, netlist module, GDS top structure, SDC
+       ``current_design``, SPEF ``*DESIGN``
+     - ``pcc_top_125``, ``pcc_part_125``
+   * - partition copies in the top's netlist, GDS and SPEF
+     - ``u_part0`` to ``u_part3``, instances of ``pcc_part_125``
+
+The grade's own layouts and the sign-off configurations keep ``pcc_top`` and
+``pcc_part``. Sign-off compares the layout with the RTL by module name, its
+DRC and LVS hold the GDS to the database cell by cell, and the top's sign-off
+reads the partition by the name of its RTL module. Only the hand-off views
+are therefore renamed. Clock, mode, port, pin and instance names are those of
+release 1.2.
+
+Clocks
+~~~~~~
+
+Each SRAM macro's read capture flops hang on leaves of one parent, and the
+macro's clock pin on a leaf of its own at the same depth, so that the macro's
+clock comes first. The flat clock report gives the offset of each macro's
+clock after its capture flops, with the 5% derate on their unshared clock
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` from the block pin, grade
+     - limit
+     - slow
+     - fast
+   * - least insertion, any flop or SRAM clock pin
+     -
+     - 4.232 ns
+     - 1.829 ns
+   * - greatest insertion
+     - 5.1 ns at slow
+     - 4.659 ns
+     - 2.067 ns
+   * - skew over the whole block
+     - 0.7 ns
+     - 0.427 ns
+     - 0.239 ns
+   * - macro clock after its capture flops, partition macros
+     - at most 0
+     - -0.064 to -0.075 ns
+     - -0.023 to -0.031 ns
+   * - macro clock after its capture flops, result buffers
+     - at most 0
+     - -0.121 ns
+     - -0.037 ns
+
+Port timing
+~~~~~~~~~~~
+
+The grade's port budgets are release 1.2's absolute delays from the mean
+``core_clk`` arrival (section Port timing). The worst slack of each group, on
+the grade's final layout at 8.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - setup slack, slow
+     - hold slack, fast
+   * - ``cmd_valid``, ``cmd_data``
+     - 4.3 ns in
+     - +0.279 ns
+     - +0.115 ns
+   * - ``cmd_ready``
+     - 4.3 ns out
+     - +2.749 ns
+     - +0.184 ns
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - 3.4 ns out
+     - +3.501 ns
+     - +0.166 ns
+   * - ``res_ready``
+     - 3.4 ns in
+     - +0.465 ns
+     - +0.180 ns
+
+The lane capture flops meet their windows with at least 0.88 ns of setup and
+2.15 ns of hold slack, and spread by at most 0.016 ns in each lane.
+
 Sign-off
 --------
 
