@@ -323,3 +323,53 @@ each configuration.
      - 0
      - 0
      - 366,407
+   * - R20
+     - cf84c5e
+     - ``pcc_part_125``
+     - 125 MHz grade, first run, final stage
+     - -0.123
+     - -0.123
+     - +0.097
+     - 0
+     - 0
+     - 489,302
+   * - R20
+     - 43348c0
+     - ``pcc_part_125``
+     - 125 MHz grade, clock gate enables buffered, sign-off
+     - +0.054
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 491,940
+   * - R20
+     - 543a15e
+     - ``pcc_part_125``
+     - 125 MHz grade, capacitance split, sign-off
+     - +0.050
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 492,089
+   * - R21
+     - 43348c0
+     - ``pcc_top_125``
+     - 125 MHz grade, first run, routed
+     - +0.403
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 368,809
+   * - R21
+     - 543a15e
+     - ``pcc_top_125``
+     - 125 MHz grade, capture subtrees one size up, sign-off
+     - +0.276
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 369,200
