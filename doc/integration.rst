@@ -14,6 +14,8 @@ These notes describe release 1.2, which is release 1.1 with the lane mask
 command ``LANE_MASK`` (section Lane mask). The lane mask is a functional ECO
 on release 1.1's routed top. It leaves the partitions, the ports, the pins and
 the outline as they are. Release 1.1 counts opcode 0x7 as an opcode error.
+Release 1.3 adds a second speed grade of release 1.2 at 125 MHz (section
+125 MHz speed grade).
 
 Measured figures come from release 1.2's layout, the lane mask ECO's (record
 R19, commit c44dfbe). Where release 1.1's layout (record R17, commit 3caf4a6) differs, the
@@ -543,31 +545,32 @@ path.
      - fast
    * - least insertion, any flop or SRAM clock pin
      -
-     - 4.232 ns
-     - 1.829 ns
+     - 4.209 ns
+     - 1.819 ns
    * - greatest insertion
      - 5.1 ns at slow
-     - 4.659 ns
-     - 2.067 ns
+     - 4.695 ns
+     - 2.080 ns
    * - skew over the whole block
      - 0.7 ns
-     - 0.427 ns
-     - 0.239 ns
+     - 0.485 ns
+     - 0.261 ns
    * - macro clock after its capture flops, partition macros
      - at most 0
-     - -0.064 to -0.075 ns
-     - -0.023 to -0.031 ns
+     - -0.064 to -0.077 ns
+     - -0.023 to -0.032 ns
    * - macro clock after its capture flops, result buffers
      - at most 0
-     - -0.121 ns
-     - -0.037 ns
+     - -0.114 and -0.123 ns
+     - -0.035 and -0.041 ns
 
 Port timing
 ~~~~~~~~~~~
 
 The grade's port budgets are release 1.2's absolute delays from the mean
 ``core_clk`` arrival (section Port timing). The worst slack of each group, on
-the grade's final layout at 8.0 ns:
+the grade's final layout at 8.0 ns, timed in OpenROAD with the partition's
+views and the flow's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -578,23 +581,23 @@ the grade's final layout at 8.0 ns:
      - hold slack, fast
    * - ``cmd_valid``, ``cmd_data``
      - 4.3 ns in
-     - +0.279 ns
-     - +0.115 ns
+     - +0.376 ns
+     - +0.140 ns
    * - ``cmd_ready``
      - 4.3 ns out
-     - +2.749 ns
-     - +0.184 ns
+     - +2.702 ns
+     - +0.209 ns
    * - ``res_valid``, ``res_data``, ``res_last``
      - 3.4 ns out
-     - +3.501 ns
-     - +0.166 ns
+     - +3.560 ns
+     - +0.076 ns
    * - ``res_ready``
      - 3.4 ns in
-     - +0.465 ns
-     - +0.180 ns
+     - +0.600 ns
+     - +0.165 ns
 
-The lane capture flops meet their windows with at least 0.88 ns of setup and
-2.15 ns of hold slack, and spread by at most 0.016 ns in each lane.
+The lane capture flops meet their windows with at least 0.941 ns of setup and
+2.178 ns of hold slack, and spread by at most 0.019 ns in each lane.
 
 Sign-off
 --------
@@ -605,7 +608,11 @@ ends in ``SIGNOFF PASS`` for the partition, for release 1.1's top and for the
 ECO's layout, whose configuration ``signoff/pcc_top_lane_mask.toml`` has the
 top's limits, a frozen table against release 1.1's final database and its
 own targets. Our own checks pass on the ECO's layout, flat timing of both
-levels in both modes among them.
+levels in both modes among them. The 125 MHz grade is signed off in release
+1.3. One ``make signoff`` from an empty build folder builds release 1.2 and
+the grade side by side (record R22), ends in ``SIGNOFF PASS`` for all five
+configurations, and our own checks pass on the ECO's layout and on the
+grade's. Release 1.2's final layouts came out byte for byte as before.
 
 .. list-table::
    :header-rows: 1
@@ -614,23 +621,29 @@ levels in both modes among them.
      - limit
      - release 1.1
      - release 1.2
+     - 125 MHz grade
    * - ``core_clk`` setup, ``func``, slow
      - slack at least 0
      - +0.075 ns
      - +0.074 ns
+     - +0.421 ns at 8.0 ns
    * - ``core_clk`` hold, ``func``, fast
      - slack at least 0
      - +0.100 ns
      - +0.098 ns
+     - +0.101 ns
    * - hold in scan shift, slow and fast
      - slack at least 0
      - +0.307 ns, +0.100 ns
      - +0.307 ns, +0.098 ns
+     - +0.313 ns, +0.094 ns
    * - flat timing of both levels, worst setup and hold
      - slack at least 0
      - +0.010 ns at slow, +0.089 ns at fast
      - +0.010 ns at slow, +0.089 ns at fast
+     - +0.065 ns at slow, +0.090 ns at fast
    * - cells that the ECO adds, removes, resizes and moves
      - at most 60, 0, 0, 0
      -
      - 52, 0, 0, 0
+     - no ECO

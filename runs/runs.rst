@@ -373,3 +373,23 @@ each configuration.
      - 0
      - 0
      - 369,200
+   * - R22
+     - 350bab4
+     - ``pcc_part_125``
+     - release 1.3, sign-off
+     - +0.050
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 492,089
+   * - R22
+     - 350bab4
+     - ``pcc_top_125``
+     - release 1.3, sign-off
+     - +0.421
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 369,524
