@@ -95,7 +95,30 @@ no later than its capture flops and reads -0.023 to -0.123 ns.
 Views and release bars
 ----------------------
 
-VIEWS_RESULTS
+``make views`` wrote and read back the views of each level, release 1.2's
+from the ECO's layout and the partition's, the grade's under its own names::
+
+    VIEWS PASS pcc_part
+    VIEWS PASS pcc_top
+    VIEWS PASS pcc_part_125
+    VIEWS PASS pcc_top_125
+    GDS pcc_top_125: 4219.68 x 1772.82 um, 360 cells, 38 layers, 7 of 7 LEF layers drawn, merged 2 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 pcc_part_125
+    VIEWS timing pcc_top_125 func slow: 105472 cells, 5 clocks, 9 drivers without parasitics, each without a load (9 input port cmd_data), setup 0.421 ns, hold 0.313 ns
+
+The grade's timing models give ``core_clk`` insertions of 3.988 to 4.603 ns at
+slow and 1.726 to 2.056 ns at fast from the block pin.
+
+``signoff run --release`` then passed on each configuration, each with the
+same checks as in the ``make signoff`` run::
+
+    SIGNOFF PASS pcc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS pcc_top_lane_mask: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS pcc_part_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcc_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+The views took 7 minutes and the release bars 18, so release 1.3 took 155
+minutes from the clone.
 
 Unchecked
 ---------
