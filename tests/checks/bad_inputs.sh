@@ -125,21 +125,25 @@ expect_fail views_missing_pin env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=libe
     sta -no_init -exit flow/check_views.tcl
 
 # POWER
-# The partition's instances.tsv loses its last column in one line, and the grade's partition
-# stands beside release 1.2's top, whose total it cannot match.
+# The partition's instances.tsv loses its last column in one line, and in a second copy one
+# instance draws 1 mW more, which its sums cannot hide against the report's own figures.
 part_power=build/signoff/pcc_part
 top_power=build/signoff/pcc_top_lane_mask
 if [ -s $part_power/power/instances.tsv ] && [ -s $top_power/report.json ]; then
-    rm -rf $bad/power_part
-    mkdir -p $bad/power_part/power
-    for item in report.json activity layout; do ln -s "$PWD/$part_power/$item" $bad/power_part/$item; done
-    for item in $part_power/power/*; do ln -s "$PWD/$item" $bad/power_part/power/; done
-    rm $bad/power_part/power/instances.tsv
-    sed '100s/\t[^\t]*$//' $part_power/power/instances.tsv > $bad/power_part/power/instances.tsv
-    expect_fail power_short_line python3 scripts/power_breakdown.py --part $bad/power_part --top $top_power --label bad
-    expect_fail power_mixed_grades python3 scripts/power_breakdown.py --part build/signoff/pcc_part_125 --top $top_power --label bad
+    for copy in power_short power_raised; do
+        rm -rf $bad/$copy
+        mkdir -p $bad/$copy/power
+        for item in report.json activity layout; do ln -s "$PWD/$part_power/$item" $bad/$copy/$item; done
+        for item in $part_power/power/*; do ln -s "$PWD/$item" $bad/$copy/power/; done
+        rm $bad/$copy/power/instances.tsv
+    done
+    sed '100s/\t[^\t]*$//' $part_power/power/instances.tsv > $bad/power_short/power/instances.tsv
+    awk -F '\t' -v OFS='\t' 'NR == 2 { $3 += 1e-3; $6 += 1e-3 } { print }' $part_power/power/instances.tsv \
+        > $bad/power_raised/power/instances.tsv
+    expect_fail power_short_line python3 scripts/power_breakdown.py --part $bad/power_short --top $top_power --label bad
+    expect_fail power_raised_instance python3 scripts/power_breakdown.py --part $bad/power_raised --top $top_power --label bad
 else
-    echo "bad input power_short_line and power_mixed_grades: no sign-off power reports"
+    echo "bad input power_short_line and power_raised_instance: no sign-off power reports"
     failed=$((failed + 2))
 fi
 
