@@ -278,7 +278,8 @@ controller. Payload bit ``N`` masks lane ``N``, and the rules are in the
 interface note (Heliodor-PCC interface, section Lane mask).
 
 * The mask takes effect for the frame that the next accepted ``FRAME_END``
-  opens, never within a frame.
+  opens, never within a frame, and also where the result ring has no room
+  and drops the record of the frame that the marker closes.
 * A masked lane keeps its pins, its port timing and its FIFO rate. Its words
   are dropped in the top, its parity count is 0 and its partition reports no
   photons. The overflow flag keeps its meaning.

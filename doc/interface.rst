@@ -315,6 +315,10 @@ without holding its ``rx_rst_nN``. The command exists from release 1.2.
   for the frame that this marker opens. A write that comes after a marker on
   the stream is not in force for the frame that the marker opens, however
   close the two are.
+* A marker whose record the result ring drops for want of room (section
+  Result ring) loads the mask in force all the same. The frame that it opens
+  is masked as the shadow register gave, and that frame's own record shows
+  it.
 * The mask therefore changes only at a frame boundary. A lane word belongs to
   a frame by the rule of section Frames and the frame boundary, and the mask
   of that frame decides whether it counts, in the boundary window too. So a
@@ -545,6 +549,18 @@ The result ring holds 1,024 words, so 15 records. Space for a whole record is
 reserved when a ``FRAME_END`` is accepted. If fewer than 65 words are free,
 the frame is still closed and drained, its record is dropped, and the next
 header counts it. A stalled result stream therefore never holds an end marker.
+
+The room is judged in cycle ``A + 2`` of a marker accepted in cycle ``A``,
+when its header would be written. A word of a kept record is held from the
+cycle after its header is written until the second of its two beats is
+transferred, so every word whose second beat was transferred by cycle
+``A + 1`` counts as free. A dropped record holds no word.
+
+A dropped record takes with it everything it would have carried: the frame's
+histograms and peaks, its shot count and wait, and its parity and opcode error
+counts. The marker still takes its snapshot, swaps the banks, loads the lane
+mask and counts in the frame numbers. The next header that is written carries
+the counts of its own frame only, beside the number of records dropped.
 
 Result timing
 -------------
