@@ -1,6 +1,6 @@
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -157,6 +157,99 @@
+@@ -157,6 +157,143 @@
      assert model.rx_edge_ps(3, 10, 6000) == 68000
  
  
@@ -95,6 +95,50 @@
 +    # a LANE_MASK write is no opcode error, opcode 0xA still is
 +    assert [(record[0] >> 4) & 0xF for record in records] == [0, 1, 0]
 +    assert all(mask == (1 << 64) - 1 for mask in masks)
++
++
++def test_lane_mask_dropped_record():
++    # The stream stalls until after marker 15, so the ring holds records 0 to 14 and drops
++    # marker 15's. That marker still puts mask 6 in force, and the next header counts the drop.
++    markers = [2600 + 2064 * number for number in range(17)]
++    commands = {marker: 0x90000000 for marker in markers}
++    commands.update({markers[13] + 1000: 0x70000003, markers[14] + 1000: 0x70000006})
++    stall_end_ns = model.core_edge_ps(markers[15] + 300) // 1000
++    top = model.TopModel(sorted(commands.items()), [(3, 0, 5000, stall_end_ns - 5000)], [10000] * 4, 0)
++    assert top.lane_masks[(0, 15)] == 0x3 and top.lane_masks[(0, 16)] == 0x6
++    # a good and a bad word of every lane in the middle of each frame
++    lanes = []
++    for lane in range(4):
++        line = [(0, 0)] * ((model.core_edge_ps(markers[-1]) + 100000) // 10000)
++        for marker in markers:
++            k = (model.core_edge_ps(marker - 1000) - model.rx_edge_ps(lane, 0, 10000)) // 10000
++            line[k] = (1, model.lane_word(3, 70))
++            line[k + 1] = (1, model.lane_word(3, 71, good=False))
++        lanes.append(line)
++    expected, masks = top.records(lanes)
++    assert [top.decisions[(0, marker.index)] for marker in top.markers] == [True] * 15 + [False, True]
++    records = [expected[n:n + model.RECORD_WORDS] for n in range(0, len(expected), model.RECORD_WORDS)]
++    last = records[-1][0]
++    assert len(records) == 16 and last >> 56 == 16 and (last >> 24) & 0xF == 1
++    assert [(last >> (8 + 4 * lane)) & 0xF for lane in range(4)] == [1, 0, 0, 1]
++    assert [records[-1][1 + 8 * 3 + 2 * lane + 1] & 0xFFFFFF for lane in range(4)] == [1, 0, 0, 1]
++    assert all(mask == (1 << 64) - 1 for mask in masks)
++
++
++def test_lane_mask_first_frame():
++    # With LANE_MASK and FRAME_END offered in the first cycles after a core reset, the lanes
++    # open for certain only after the marker's window has opened, so no word is in frame 0
++    # for certain. Sent 450 cycles after the latest opening, the pair leaves a span for it.
++    start_ns = model.core_edge_ps(5000) // 1000 + 3
++    release = model.first_edge_after((start_ns + 200) * 1000)
++    for pair, certain in ((release, False), (release + model.CLEAR_MAX_CYCLES + 450, True)):
++        commands = {2600: 0x90000000, pair: 0x70000004, pair + 1: 0x90000000, pair + 2500: 0x90000000}
++        top = model.TopModel(sorted(commands.items()), [(1, 0, start_ns, 200)], [10000] * 4, 0)
++        open_ps, window_ps = top.resets[1].open_ps, top.epoch_markers[1][0].window[0]
++        assert (open_ps < window_ps) == certain
++        if certain:
++            assert top.classify(2, (open_ps + window_ps) // 2)[0] == {(1, 0)}
++            assert top.classify(2, top.epoch_markers[1][0].window[1] + 10000)[0] == {None}
 +
 +
  if __name__ == "__main__":

@@ -99,7 +99,7 @@
              case.command(first + 2, command_word(0xC, 0x1234567))
          if number == 6:
              case.command(first + 1, command_word(model.OPCODE_OWN_SHIFT, 0xABCDEF5))
-@@ -1256,6 +1256,212 @@
+@@ -1256,6 +1256,285 @@
      return case
  
  
@@ -294,25 +294,98 @@
 +    case.configure(markers[0] + 300, cfgs[(3, 1)])
 +    case.shots(markers[0] + 10, markers[1] - 8, 320)
 +    case.command(markers[1], FRAME_END)
++    reset_cycle = markers[1] + model.LATENCY_BOUND + 150
++
++    # EPOCH 4
++    # The result stream stalls from the clear until after marker 15, so the ring holds
++    # records 0 to 14 with 49 words free when marker 15 is accepted, and drops its record.
++    # The marker still puts mask 6 in force, from the last write before it, and the next
++    # header counts the drop. Mask 3 is in force before it, so lanes 0 and 2 change at the
++    # dropped marker and lane 1 stays masked. Frame 17 has mask 8 and frame 18, open at the
++    # next core reset, mask C.
++    start_ns = model.core_edge_ps(reset_cycle) // 1000 + 3
++    case.core_reset(start_ns)
++    release = model.first_edge_after((start_ns + 200) * 1000)
++    open_cycle = release + model.CLEAR_MAX_CYCLES + 40
++    writes = {0: [0x1], 2: [0x0], 12: [0xA], 14: [0x3], 15: [0x9, 0x6], 16: [0x8], 17: [0xC]}
++    dropped = 15
++    markers = [open_cycle + 1500 + model.LEAST_SPACING * number for number in range(18)]
++    begin = open_cycle
++    for number, marker in enumerate(markers):
++        cfgs[(4, number)] = random_config(rng, rng.randrange(200, 600))
++        middle = (begin + marker) // 2
++        case.configure(open_cycle if number == 0 else middle, cfgs[(4, number)])
++        case.shots(begin + 20, marker - 8, cfgs[(4, number)]["shots"])
++        masks = writes.get(number, [])
++        for position, mask in enumerate(masks):
++            if number == dropped and position == len(masks) - 1:
++                cycle = marker - 1
++            else:
++                cycle = case.free_cycle(middle + 200 + 30 * position)
++            case.command(cycle, lane_mask_word(mask, rng if position else None))
++        case.command(marker, FRAME_END)
++        begin = marker + 10
++    stall_start_ns = model.core_edge_ps(open_cycle) // 1000
++    stall_end_ns = model.core_edge_ps(markers[dropped] + model.ACCEPT_DELAY + 300) // 1000
++    case.ready_low(stall_start_ns, stall_end_ns - stall_start_ns)
++    reset_cycle = markers[-1] + model.LATENCY_BOUND + 150
++
++    # EPOCH 5
++    # LANE_MASK and then FRAME_END as the first commands after the core reset, sent once the
++    # lanes are open. Sent in the first cycles after the release, as in epoch 1, the pair
++    # leaves no word in frame 0 for certain. The marker is then accepted at most 603 cycles
++    # after the release, so its window opens at the latest 120 ns before the end of cycle
++    # 601, while words are counted for certain only from 600 cycles and 200 ns after the
++    # release. Here frame 0 takes every lane's words for about 400 cycles, lanes 2 and 3
++    # included, which mask C left at the reset, and frame 1 drops lane 2.
++    start_ns = model.core_edge_ps(reset_cycle) // 1000 + 5
++    case.core_reset(start_ns)
++    release = model.first_edge_after((start_ns + 200) * 1000)
++    pair = release + model.CLEAR_MAX_CYCLES + 450
++    case.command(pair, lane_mask_word(0x4))
++    case.command(pair + 1, FRAME_END)
++    marker = pair + 1 + model.LEAST_SPACING + 10
++    cfgs[(5, 0)] = random_config(rng, 0)
++    cfgs[(5, 1)] = random_config(rng, 400)
++    case.configure(pair + 300, cfgs[(5, 1)])
++    case.shots(pair + 400, marker - 8, 400)
++    case.command(marker, FRAME_END)
 +
 +    for frame, cfg in cfgs.items():
-+        case.scenes[frame] = Scene(rng, cfg, foreign_pixels=(frame[1] + 2,))
++        case.scenes[frame] = Scene(rng, cfg, foreign_pixels=((frame[1] + 2) % model.PIXELS,))
 +    top = case.timing()
-+    expected_masks = {(0, 1): 0x6, (0, 2): 0x6, (1, 1): 0x4, (1, 2): 0x1, (2, 1): 0x1, (2, 2): 0x8, (3, 1): 0x0}
++    expected_masks = {(0, 1): 0x6, (0, 2): 0x6, (1, 1): 0x4, (1, 2): 0x1, (2, 1): 0x1, (2, 2): 0x8, (3, 1): 0x0,
++                      (4, 14): 0xA, (4, 15): 0x3, (4, 16): 0x6, (4, 17): 0x8, (4, 18): 0xC, (5, 1): 0x4}
 +    for frame, mask in expected_masks.items():
 +        if top.lane_masks.get(frame) != mask:
 +            raise ValueError("lane_mask_reset: frame %s has mask %s" % (frame, top.lane_masks.get(frame)))
 +    errors = boundary_errors(case, top)
++    # bad words in frame 0 of epoch 5 on every lane
++    open_ps = top.resets[5].open_ps + 20000
++    close_ps = top.epoch_markers[5][0].window[0] - 20000
++    for lane in range(model.PARTITIONS):
++        period = case.periods[lane]
++        ks = range(-(-(open_ps - model.rx_edge_ps(lane, 0, period)) // period),
++                   (close_ps - model.rx_edge_ps(lane, 0, period)) // period + 1)
++        errors.update((lane, k) for k in rng.sample(ks, 3))
 +    last = top.markers[-1].window[1] + 100000
-+    case.build(lambda lane, k, t: None if t < LANES_FROM_PS else ("bad" if (lane, k) in errors else "good"),
-+               last)
++    top = case.build(lambda lane, k, t: None if t < LANES_FROM_PS else ("bad" if (lane, k) in errors else "good"),
++                     last)
++    lost = [(epoch, number) for epoch, number, marker, _, _, _ in top.closed if not top.decisions[(epoch, marker.index)]]
++    if lost != [(4, dropped)]:
++        raise ValueError("lane_mask_reset: records %s dropped" % lost)
++    first, second = top.frames[(5, 0)], top.frames[(5, 1)]
++    if any(not sum(map(sum, first["histogram"][lane].counts)) or not first["parity_low"][lane] for lane in (2, 3)):
++        raise ValueError("lane_mask_reset: frame 0 of epoch 5 holds no word of lane 2 or 3 for certain")
++    if sum(map(sum, second["histogram"][2].counts)) or second["parity_high"][2]:
++        raise ValueError("lane_mask_reset: frame 1 of epoch 5 counts lane 2")
 +    return case
 +
 +
  # READ-BACK CHECK
  WIDTHS = {"ph.hex": 32, "cfg.hex": 80, "params.hex": 32, "expected.hex": 64, "mask.hex": 64,
            "resets.hex": 64, "cmd.hex": 64, "events.hex": 64, "lane0.hex": 16, "lane1.hex": 16, "lane2.hex": 16,
-@@ -1327,7 +1533,8 @@
+@@ -1327,7 +1606,8 @@
  
  PART_CASES = [part_hazards, part_dark, part_edges, part_peaks, part_exhaust, part_saturate,
                part_backtoback, part_random, part_reset, part_reset_random]
