@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added the
 cases S-1 to S-4, and a check of every reset against the interface added S-5
 to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4,
-and a review of the 125 MHz speed grade after release 1.2 added SG-1 to SG-6.
+ECO-5 is a gap of the interface note that came up when the ECO's bench was
+extended, and a review of the 125 MHz speed grade after release 1.2 added SG-1 to SG-6.
 Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
@@ -13,7 +14,7 @@ named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
 in ``tests/cases`` (``part_NAME`` for the partition). The ECO's bench runs
 are those of the patched copy that ``make`` builds from ``eco/lane_mask``.
 The outcome of each run is in the README and in ``runs/``. The review of the
-lane mask ECO gave no severities, and we graded ECO-1 to ECO-4 ourselves.
+lane mask ECO gave no severities, and we graded ECO-1 to ECO-5 ourselves.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +277,39 @@ lane mask ECO gave no severities, and we graded ECO-1 to ECO-4 ourselves.
      - The interface note states that frame 0 after every core reset counts
        every lane, and that firmware which must keep a lane out from the
        start sends ``LANE_MASK`` and then ``FRAME_END``.
-     - Run ``lane_mask_reset`` of the patched copy, with ``LANE_MASK`` and
-       then ``FRAME_END`` after a core reset, in which frame 1's record does
-       not count the lane, and an epoch whose frame 0 counts the lane that
-       ``LANE_MASK`` sent first would mask
+     - Run ``lane_mask_reset`` of the patched copy. In its epoch 1
+       ``LANE_MASK`` and then ``FRAME_END`` come in the first two cycles
+       after a core reset, and frame 1's record does not count the lane.
+       Sent then, the pair leaves no word in frame 0 for certain. The marker
+       is accepted at most 603 cycles after the release, so its window opens
+       120 ns before the end of cycle 601 at the latest, and the lanes count
+       for certain only from 600 cycles and 200 ns after the release. Epoch 5
+       sends the same pair 450 cycles after that, still as the first
+       commands after the reset, and checks that frame 0's record counts the
+       words of lanes 2 and 3 (left masked at the reset) in its pixel totals
+       and parity counts and that frame 1's does not count lane 2. In epoch
+       2 frame 0 counts the lane that ``LANE_MASK`` sent first would mask.
+       Hand mutant ``late_marker`` breaks the check of frame 1 and
+       ``mask_reset`` that of frame 0.
+   * - ECO-5
+     - A ``LANE_MASK`` write is pending while the result stream stalls and
+       the ring has fewer than 65 words free. The interface note did not say
+       whether the ``FRAME_END`` whose record the ring drops still loads the
+       mask, nor when the ring judges its room. A design that loads the mask
+       only with room loses the write, which shows only in the next frame's
+       record.
+     - low
+     - The interface note states that such a marker loads the mask all the
+       same, that the room is judged two cycles after acceptance with the
+       words then free, and what a dropped record takes with it. The RTL
+       already behaves so.
+     - Run ``lane_mask_reset`` of the patched copy, epoch 4: ``res_ready``
+       low until the ring holds 15 records, marker 15's record dropped while
+       it changes the mask from 3 to 6, frame 16's record with the drop
+       counted and lanes 1 and 2 masked, and frame 17 under the next write.
+       Hand mutant ``room_gate``, which loads the mask only where the record
+       has room, fails this epoch and survives every run of release 1.2's
+       bench.
    * - SG-1
      - At 8.0 ns a macro read has 8.0 - 0.25 - 6.95 - 0.29 = 0.51 ns for its
        wire and clock offset. A macro clock 0.45 ns later than its capture
