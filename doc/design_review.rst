@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added the
 cases S-1 to S-4, and a check of every reset against the interface added S-5
-to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4,
-ECO-5 is a gap of the interface note that came up when the ECO's bench was
-extended, and a review of the 125 MHz speed grade after release 1.2 added SG-1 to SG-6.
-Each row gives the failing case, its severity, the fix that
+to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4.
+ECO-5 is a gap in the interface note that we found when we extended the
+ECO's bench. A review of the 125 MHz speed grade after release 1.2 added SG-1
+to SG-6. Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
 ``tb/pcc_part_tb.sv`` (partition), and each plays the case folder of that name
