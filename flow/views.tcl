@@ -27,14 +27,26 @@ if {$grade ne ""} {
     }
 }
 
+proc read_text {path} {
+    set file [open $path]
+    fconfigure $file -translation binary
+    set text [read $file]
+    close $file
+    return $text
+}
+
+proc write_text {path text} {
+    set file [open $path w]
+    fconfigure $file -translation binary
+    puts -nonewline $file $text
+    close $file
+}
+
 # Renames cells on the lines of a text file that begin with the prefix, a regular expression.
 # The list holds old name, new name and how often the old one must be found, or an empty count
 # for any number. The old name may not remain anywhere.
 proc rename_cells {source target prefix renames} {
-    set file [open $source]
-    fconfigure $file -translation binary
-    set text [read $file]
-    close $file
+    set text [read_text $source]
     foreach {old new count} $renames {
         set found [regsub -all -line "^($prefix)$old\\M" $text "\\1$new" text]
         if {$found == 0 || ($count ne "" && $found != $count)} {
@@ -44,10 +56,7 @@ proc rename_cells {source target prefix renames} {
             error "$source names $old where it is not renamed"
         }
     }
-    set file [open $target w]
-    fconfigure $file -translation binary
-    puts -nonewline $file $text
-    close $file
+    write_text $target $text
 }
 
 # Gives a grade's view its names in place; counts holds how often each old name stands in it.
@@ -91,6 +100,78 @@ proc view_blocks {corners} {
 }
 
 set view_corners {slow typical fast}
+
+# write_timing_model orders the arcs of a pin that refer to a clock by the address in memory of
+# each clock edge, so core_rst_n, which reaches every clock of the func mode, lists its checks in
+# an order that changes from run to run. Sort those groups of each pin by related pin and timing
+# type, in the places that they hold; combinational and clock tree path groups keep theirs.
+proc sort_clocked_arcs {path} {
+    set text [read_text $path]
+    set total [regexp -all -line {^ *timing\(\) \{$} $text]
+    set lines [split $text "\n"]
+    set sorted {}
+    set groups {}
+    set slots {}
+    set clocked {}
+    set end ""
+    set count 0
+    foreach line $lines {
+        if {$end ne ""} {
+            lappend group $line
+            if {$line ne $end} {
+                continue
+            }
+            set body [join $group "\n"]
+            if {[regexp -all {\{} $body] != [regexp -all {\}} $body]} {
+                error "$path: unbalanced timing group before line \"$line\""
+            }
+            set key {}
+            foreach attribute {related_pin timing_type} {
+                set values [regexp -all -inline -line "^$indent  $attribute : \"?(\[^\";\]+)\"?;$" $body]
+                if {[llength $values] > 2} {
+                    error "$path: a timing group with [expr {[llength $values] / 2}] ${attribute}s"
+                }
+                lappend key [lindex $values 1]
+            }
+            if {[regexp {^(setup|hold|recovery|removal)_|_edge$} [lindex $key 1]]} {
+                if {[lindex $key 0] eq ""} {
+                    error "$path: a [lindex $key 1] group without a related pin"
+                }
+                lappend slots [llength $groups]
+                lappend clocked [list $key $group]
+            }
+            lappend groups $group
+            set end ""
+            incr count
+            continue
+        }
+        if {[regexp {^( *)timing\(\) \{$} $line -> indent]} {
+            set group [list $line]
+            set end "$indent\}"
+            continue
+        }
+        foreach slot $slots item [lsort -index 0 $clocked] {
+            lset groups $slot [lindex $item 1]
+        }
+        foreach group $groups {
+            lappend sorted {*}$group
+        }
+        set groups {}
+        set slots {}
+        set clocked {}
+        lappend sorted $line
+    }
+    if {$end ne "" || [llength $groups]} {
+        error "$path ends inside a timing group"
+    }
+    if {$count == 0 || $count != $total} {
+        error "$path: $count timing groups read of $total"
+    }
+    if {[lsort $sorted] ne [lsort $lines]} {
+        error "$path: sorting the timing groups changed their lines"
+    }
+    write_text $path [join $sorted "\n"]
+}
 
 # TIMING MODEL
 # One session for each corner and mode: with several corners loaded, every view gets the slow
@@ -136,6 +217,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
         read_spef $view_dir/${view}_$corner.spef
     }
     write_timing_model -library_name ${view}_${mode}_$corner -cell_name $view $view_dir/${view}_${mode}_$corner.lib
+    sort_clocked_arcs $view_dir/${view}_${mode}_$corner.lib
     puts "VIEW $view_dir/${view}_${mode}_$corner.lib"
     exit
 }
