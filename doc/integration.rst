@@ -446,11 +446,13 @@ derates, and the clocks are propagated through the final layout.
 The models list ``VDD`` and ``VSS`` as plain inputs without capacitance,
 which the netlists leave out.
 
-``write_timing_model`` orders the arcs of a pin that refer to a clock by
-where each clock edge lies in memory, which changes from run to run, and
+Two runs of ``make views`` on the same layout give the same files byte for
+byte. ``write_timing_model`` orders the arcs of a pin that refer to a clock
+by where each clock edge lies in memory, which changes from run to run, and
 ``core_rst_n`` reaches every clock of the ``func`` mode. The model session
 therefore sorts those arcs of each pin by related pin and timing type, and it
-fails when the file does not parse as the writer's format.
+fails when the file does not parse as the writer's format. The parasitics
+leave ``*DATE`` empty, where ``write_spef`` puts the time of the run.
 
 Every view is then read back once by the tool that takes it in, and ``make
 views`` fails when one is unreadable or differs from the others. KLayout

@@ -251,8 +251,16 @@ set spef_names [dict create $design 1]
 foreach block $blocks {
     dict set spef_names [lindex $block 0] ""
 }
+# write_spef puts the time of the run in the header, which the views leave empty so that the
+# same layout gives the same files.
 foreach corner $view_corners {
-    rename_view $view_dir/${view}_$corner.spef {\*DESIGN "|\*I \S+ [IOB] \*D } $spef_names
+    set path $view_dir/${view}_$corner.spef
+    set text [read_text $path]
+    if {![regsub -line {^\*DATE "[^"]*"$} $text {*DATE ""} text]} {
+        error "$path has no *DATE line"
+    }
+    write_text $path $text
+    rename_view $path {\*DESIGN "|\*I \S+ [IOB] \*D } $spef_names
 }
 puts "VIEW $view_dir/${view}_{[join $view_corners ,]}.spef"
 
