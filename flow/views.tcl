@@ -291,7 +291,10 @@ puts "VIEW $view_dir/${view}_physical.v"
 # The final stage streams the layout with every macro and hardened block merged in. A grade's
 # copy renames the level and its blocks where they are defined and placed.
 if {$grade eq ""} {
-    file copy -force $final_gds $view_dir/$view.gds
+    # Copy the stream itself, since file copy would copy a link to it as a link, which make then
+    # touches through.
+    file delete $view_dir/$view.gds
+    exec cp --dereference $final_gds $view_dir/$view.gds
 } else {
     exec python3 flow/views_gds.py $final_gds $view_dir/$view.gds {*}[lmap {old new} $renames { string cat $old = $new }] >@ stdout
 }
