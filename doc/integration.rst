@@ -536,6 +536,13 @@ reads the partition by the name of its RTL module. Only the hand-off views
 are therefore renamed. Clock, mode, port, pin and instance names are those of
 release 1.2.
 
+The read-back fails on a Liberty library that is not named as its file, on
+a SPEF whose ``*DESIGN`` is not the view's name or whose pin names a cell
+that no library holds, and on a GDS rename of a structure that the layout
+does not define once or to a name that it already holds. Each of these has
+a bad input, planted in a copy of release 1.2's partition views beside a
+good copy that must pass.
+
 Clocks
 ~~~~~~
 

@@ -6,15 +6,38 @@ mkdir -p $bad
 passed=0
 failed=0
 
-expect_fail() {
+# The check must fail, and with the given message where there is one.
+expect_failure() {
     local name=$1
-    shift
+    local message=$2
+    shift 2
     if "$@" > $bad/$name.log 2>&1; then
         echo "bad input $name: the check passed"
+        failed=$((failed + 1))
+    elif [ -n "$message" ] && ! grep -qF -- "$message" $bad/$name.log; then
+        echo "bad input $name: failed for another reason, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         failed=$((failed + 1))
     else
         echo "bad input $name: $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         passed=$((passed + 1))
+    fi
+}
+
+expect_fail() {
+    local name=$1
+    shift
+    expect_failure $name "" "$@"
+}
+
+# The same check on the copy without the planted fault must pass.
+expect_pass() {
+    local name=$1
+    shift
+    if "$@" > $bad/$name.log 2>&1; then
+        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS) ' $bad/$name.log | tail -1)"
+    else
+        echo "good copy $name: the check failed, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
+        failed=$((failed + 1))
     fi
 }
 
@@ -123,6 +146,61 @@ expect_fail views_truncated_liberty env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHEC
     sta -no_init -exit flow/check_views.tcl
 expect_fail views_missing_pin env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=fast \
     sta -no_init -exit flow/check_views.tcl
+
+# A grade's views carry its name in the Liberty library, the SPEF header and the GDS structures.
+# Each case below plants one wrong name in a copy of the partition's views, and the copy without
+# it must pass the same check.
+view_check() {
+    env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=$1 VIEW_MODE=$2 VIEW_CORNER=$3 sta -no_init -exit flow/check_views.tcl
+}
+
+# The library of a timing view keeps the flow's name instead of its file's.
+cp build/pcc_part/views/pcc_part_typical.lib $views/pcc_part_func_typical.lib
+sed 's/^library (pcc_part_typical) {$/library (pcc_part_shift_typical) {/' build/pcc_part/views/pcc_part_typical.lib \
+    > $views/pcc_part_shift_typical.lib
+expect_pass views_library_good view_check liberty shift typical
+expect_failure views_library_name "holds no library pcc_part_func_typical" view_check liberty func typical
+
+# The parasitics name another design, or give a pin of a cell that no library holds. Both are
+# read with the final netlist and the functional constraints that sign-off wrote.
+cp build/pcc_part/6_final.v $views/pcc_part_physical.v
+cp build/signoff/pcc_part/timing/func/slow_1p08V_125C/audit.sdc $views/pcc_part_func.sdc
+ln -sf "$PWD/build/pcc_part/views/pcc_part_slow.spef" $views/pcc_part_slow.spef
+python3 - build/pcc_part/views/pcc_part_typical.spef $views/pcc_part_typical.spef build/pcc_part/views/pcc_part_fast.spef \
+    $views/pcc_part_fast.spef <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r'^\*DESIGN "pcc_part"$', '*DESIGN "pcc_part_125"', text, flags=re.M)
+if count != 1:
+    sys.exit(f"no design line in {sys.argv[1]}")
+open(sys.argv[2], "w").write(text)
+text = open(sys.argv[3]).read()
+text, count = re.subn(r"^(\*I \S+ [IOB] \*D RM_IHPSG13_2P_512x32_c2_bm_bist)$", r"\g<1>_125", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"no SRAM pin in {sys.argv[3]}")
+open(sys.argv[4], "w").write(text)
+PYTHON
+expect_pass views_spef_good view_check timing func slow
+expect_failure views_spef_design "names no design pcc_part" view_check timing func typical
+expect_failure views_spef_cell "pins of cell RM_IHPSG13_2P_512x32_c2_bm_bist_125, which no library holds" \
+    view_check timing func fast
+
+# GDS renames of a structure that the layout does not define, or to a name that it already
+# holds, and a renamed layout read back against the abstract's own name.
+part_gds=build/pcc_part/6_final.gds
+sed 's/^MACRO pcc_part$/MACRO pcc_part_125/' build/pcc_part/views/pcc_part.lef > $views/pcc_part_125.lef
+expect_pass views_gds_rename_good \
+    ${PYTHON_EXE:-python3} flow/views_gds.py $part_gds $views/pcc_part_125.gds pcc_part=pcc_part_125
+expect_pass views_gds_good ${PYTHON_EXE:-python3} flow/check_gds.py $views/pcc_part_125.gds $views/pcc_part_125.lef \
+    $views/pcc_part_physical.v $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map
+expect_failure views_gds_rename_undefined "defines pcc_top 0 times" \
+    ${PYTHON_EXE:-python3} flow/views_gds.py $part_gds $views/pcc_top_125.gds pcc_top=pcc_top_125
+expect_failure views_gds_rename_taken "already has a structure RM_IHPSG13_2P_512x32_c2_bm_bist" \
+    ${PYTHON_EXE:-python3} flow/views_gds.py $part_gds $views/pcc_part_taken.gds pcc_part=RM_IHPSG13_2P_512x32_c2_bm_bist
+expect_failure views_gds_top_name "top cells ['pcc_part_125'], expected pcc_part alone" \
+    ${PYTHON_EXE:-python3} flow/check_gds.py $views/pcc_part_125.gds build/pcc_part/views/pcc_part.lef \
+    $views/pcc_part_physical.v $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map
 
 # POWER
 # The partition's instances.tsv loses its last column in one line, and in a second copy one
