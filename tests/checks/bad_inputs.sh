@@ -6,7 +6,7 @@ mkdir -p $bad
 passed=0
 failed=0
 
-# The check must fail, and with the given message where there is one.
+# The check must fail, and with the given message.
 expect_failure() {
     local name=$1
     local message=$2
@@ -14,19 +14,13 @@ expect_failure() {
     if "$@" > $bad/$name.log 2>&1; then
         echo "bad input $name: the check passed"
         failed=$((failed + 1))
-    elif [ -n "$message" ] && ! grep -qF -- "$message" $bad/$name.log; then
+    elif ! grep -qF -- "$message" $bad/$name.log; then
         echo "bad input $name: failed for another reason, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         failed=$((failed + 1))
     else
-        echo "bad input $name: $(grep -E 'FAIL' $bad/$name.log | tail -1)"
+        echo "bad input $name: $(grep -F -- "$message" $bad/$name.log | head -1)"
         passed=$((passed + 1))
     fi
-}
-
-expect_fail() {
-    local name=$1
-    shift
-    expect_failure $name "" "$@"
 }
 
 # The same check on the copy without the planted fault must pass.
@@ -52,18 +46,18 @@ if count != 1:
     sys.exit(f"res_valid flop not found in {sys.argv[1]}")
 open(sys.argv[2], "w").write(text)
 PYTHON
-expect_fail xcheck_unreset scripts/xcheck netlist $bad/pcc_top_unreset.v build/pcc_part/1_synth.v unreset
-expect_fail xcheck_missing scripts/xcheck netlist $bad/missing.v build/pcc_part/1_synth.v missing
+expect_failure xcheck_unreset "XCHECK FAIL: unreset" scripts/xcheck netlist $bad/pcc_top_unreset.v build/pcc_part/1_synth.v unreset
+expect_failure xcheck_missing "XCHECK FAIL: missing" scripts/xcheck netlist $bad/missing.v build/pcc_part/1_synth.v missing
 
 # CLOCK AND LANES
-expect_fail clock_missing env ODB=$bad/missing.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
+expect_failure clock_missing "missing or empty file" env ODB=$bad/missing.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
 # The skewed cases take the top's final database, and count as failed without it.
 top_odb=build/pcc_top/6_final.odb
 if [ -s "$top_odb" ]; then
     ODB=$top_odb OUT=$bad/pcc_top_clock_skewed.odb openroad -no_init -exit tests/checks/clock_skewed.tcl > $bad/clock_skewed_make.log 2>&1
-    expect_fail clock_skewed env ODB=$bad/pcc_top_clock_skewed.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
+    expect_failure clock_skewed "CLOCK FAIL skew" env ODB=$bad/pcc_top_clock_skewed.odb CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
     ODB=$top_odb OUT=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit tests/checks/lane_skewed.tcl > $bad/lane_skewed_make.log 2>&1
-    expect_fail lane_skewed env ODB=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit scripts/lane_report.tcl
+    expect_failure lane_skewed "LANE FAIL lane 0 spread" env ODB=$bad/pcc_top_lane_skewed.odb openroad -no_init -exit scripts/lane_report.tcl
 else
     echo "bad input clock_skewed and lane_skewed: no top database to skew"
     failed=$((failed + 2))
@@ -96,33 +90,35 @@ else
 fi
 
 # FLAT TIMING
-expect_fail flat_no_spef env TOP_NETLIST=build/pcc_top/1_synth.v PART_NETLIST=build/pcc_part/1_synth.v \
+expect_failure flat_no_spef "TOP_SPEF: missing or empty file" env TOP_NETLIST=build/pcc_top/1_synth.v PART_NETLIST=build/pcc_part/1_synth.v \
     TOP_SPEF=$bad/missing.spef PART_SPEF=$bad/missing.spef MODE=func CORNER=slow sta -no_init -exit scripts/flat_timing.tcl
 
-expect_fail flat_spef_pattern env TOP_NETLIST=build/pcc_top/1_synth.v PART_NETLIST=build/pcc_part/1_synth.v \
+expect_failure flat_spef_pattern "TOP_SPEF: 0 files match" env TOP_NETLIST=build/pcc_top/1_synth.v PART_NETLIST=build/pcc_part/1_synth.v \
     TOP_SPEF="$bad/{corner}_*.spef" PART_SPEF="$bad/{corner}_*.spef" MODE=func CORNER=slow sta -no_init -exit scripts/flat_timing.tcl
 
 # TOPMETAL2
 ${PYTHON_EXE:-python3} tests/checks/tm2_cases.py $bad > /dev/null
-expect_fail tm2_close_lines ${PYTHON_EXE:-python3} scripts/tm2_spacing.py $bad/tm2_bad.gds
+expect_failure tm2_close_lines "TM2.bR violations" ${PYTHON_EXE:-python3} scripts/tm2_spacing.py $bad/tm2_bad.gds
 
 # SCAN
 python3 tests/checks/scan_cases.py $bad > /dev/null
-expect_fail scan_cut_chain scripts/scan_check $bad/scan_small.chains scan_small $bad/scan_small_cut.v --name bad_cut
-expect_fail scan_wrong_length scripts/scan_check $bad/scan_small_long.chains scan_small $bad/scan_small.v --name bad_long
+expect_failure scan_cut_chain "do not shift their patterns" scripts/scan_check $bad/scan_small.chains scan_small $bad/scan_small_cut.v --name bad_cut
+expect_failure scan_wrong_length "do not shift their patterns" scripts/scan_check $bad/scan_small_long.chains scan_small $bad/scan_small.v --name bad_long
 
 # The membership cases edit the top's signed-off netlist, and count as failed without it.
 top_final=build/signoff/pcc_top/layout/final.v
 part_final=build/signoff/pcc_part/layout/final.v
 if python3 tests/checks/scan_member_cases.py $top_final $bad > $bad/scan_members_make.log 2>&1; then
-    for edit in plain_flop cut_flop added_flop; do
-        expect_fail scan_members_$edit scripts/scan_members build/scan.chains pcc_top $bad/pcc_top_$edit.v $part_final
+    for edit in "plain_flop:and not a scan flop" "cut_flop:scan flops on no chain" \
+        "added_flop:plain flops outside the synchronizers"; do
+        expect_failure scan_members_${edit%%:*} "${edit#*:}" \
+            scripts/scan_members build/scan.chains pcc_top $bad/pcc_top_${edit%%:*}.v $part_final
     done
 else
     echo "bad input scan_members_plain_flop, scan_members_cut_flop and scan_members_added_flop: no top netlist to edit"
     failed=$((failed + 3))
 fi
-expect_fail scan_members_missing scripts/scan_members build/scan.chains pcc_top $bad/missing.v $part_final
+expect_failure scan_members_missing "SCAN FAIL: missing or empty" scripts/scan_members build/scan.chains pcc_top $bad/missing.v $part_final
 
 # HAND-OFF VIEWS
 # The partition's timing view, cut short and without its drain_done pin, read back as a model
@@ -142,9 +138,9 @@ for end in range(text.index("{", start), len(text)):
         break
 open(sys.argv[2], "w").write(text[:start] + text[end + 1:])
 PYTHON
-expect_fail views_truncated_liberty env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=slow \
+expect_failure views_truncated_liberty "syntax error" env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=slow \
     sta -no_init -exit flow/check_views.tcl
-expect_fail views_missing_pin env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=fast \
+expect_failure views_missing_pin "VIEWS FAIL liberty pcc_part func fast: link of" env BLOCK=pcc_part VIEW_DIR=$views VIEW_CHECK=liberty VIEW_MODE=func VIEW_CORNER=fast \
     sta -no_init -exit flow/check_views.tcl
 
 # A grade's views carry its name in the Liberty library, the SPEF header and the GDS structures.
@@ -218,8 +214,8 @@ if [ -s $part_power/power/instances.tsv ] && [ -s $top_power/report.json ]; then
     sed '100s/\t[^\t]*$//' $part_power/power/instances.tsv > $bad/power_short/power/instances.tsv
     awk -F '\t' -v OFS='\t' 'NR == 2 { $3 += 1e-3; $6 += 1e-3 } { print }' $part_power/power/instances.tsv \
         > $bad/power_raised/power/instances.tsv
-    expect_fail power_short_line python3 scripts/power_breakdown.py --part $bad/power_short --top $top_power --label bad
-    expect_fail power_raised_instance python3 scripts/power_breakdown.py --part $bad/power_raised --top $top_power --label bad
+    expect_failure power_short_line "unparsed line" python3 scripts/power_breakdown.py --part $bad/power_short --top $top_power --label bad
+    expect_failure power_raised_instance "internal: sum" python3 scripts/power_breakdown.py --part $bad/power_raised --top $top_power --label bad
 else
     echo "bad input power_short_line and power_raised_instance: no sign-off power reports"
     failed=$((failed + 2))
