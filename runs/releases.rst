@@ -1,0 +1,86 @@
+Releases
+========
+
+Each release is one commit that a single ``make -j4 signoff`` from a clean
+checkout with an empty build folder signs off. Its record gives the verdicts,
+our own checks and the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - record
+     - content
+   * - 1.1
+     - 3caf4a6
+     - R17
+     - ``pcc_part`` and ``pcc_top`` at 117.5 MHz
+   * - 1.2
+     - c44dfbe
+     - R19
+     - release 1.1 with the lane mask ECO on the top's routed database
+       (``pcc_top_lane_mask``, runs in R18)
+   * - 1.3
+     - 350bab4
+     - R22
+     - release 1.2 and its 125 MHz grade ``pcc_part_125`` and ``pcc_top_125``
+       (runs in R20 and R21)
+
+Release 1.1
+-----------
+
+Release 1.1 is the design as frozen (Heliodor-PCC plan, section RTL freeze):
+the partition, placed four times, and the top with the lane receivers, the
+command decoder, the result merger and ring. The picture is its top's final
+layout.
+
+.. image:: pcc_top_final.png
+   :width: 600
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the lane mask ECO, which adds the command
+``LANE_MASK`` (opcode 0x7, an opcode error in release 1.1), by which firmware
+drops a lane's words from the next frame on. The ECO is a script on release
+1.1's routed top. It adds 52 cells and moves none, and leaves the partition,
+the ports, the pins and the outline as they are. The RTL stays frozen, and
+the lane mask's RTL, model and bench changes are patches in ``eco/lane_mask``
+that ``make`` applies to a copy. The picture shows the ECO's cells and the
+wires of their nets in red (R18).
+
+.. image:: pcc_top_lane_mask_final.png
+   :width: 600
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 125 MHz speed grade of release 1.2, ``pcc_part_125`` and
+``pcc_top_125``, with ``core_clk`` at 8.0 ns. The grade has release 1.2's
+function, outline, pins, macro places and grid, and is a new implementation
+of both levels from the lane mask's copy of the frozen RTL. Its review
+findings SG-1 to SG-6 have their rows in the design review.
+
+.. image:: pcc_top_125_final.png
+   :width: 600
+
+How a release is run
+--------------------
+
+``make -j4 signoff`` runs two makes side by side. Release 1.2's
+(``make signoff-1.2``) builds both levels, makes the lane mask ECO on the
+top's final database and runs the whole sign-off on each of the three. The
+grade's (``make signoff-125``) builds and signs off ``pcc_part_125`` and
+``pcc_top_125`` with ``GRADE=125`` in folders of their own. Each grade's
+partition sign-off runs beside its top's flow. Our own checks then run on
+release 1.2's ECO layout and on the grade's layout, each a target of its
+own, so that ``make -k own-checks`` runs all of them (``GRADE=125`` for the
+grade, ``CHECK_LAYOUT=release`` for release 1.1's top). The checks' bad
+inputs run once, with release 1.2's make.
+
+After it, ``make views`` and ``make GRADE=125 views`` build the hand-off
+views of each level, and ``signoff run signoff/NAME.toml --release`` applies
+the release bars to each configuration. The figures in ``signoff.csv`` are
+written by ``signoff run signoff/NAME.toml --record``, and sign-off's record
+check compares each run with them.
