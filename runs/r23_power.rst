@@ -163,9 +163,9 @@ Power by kind and group
      - 4.778 (2.7)
      - 11.919 (6.7)
 
-The design is a clocked design at rest: the clock tree and the flops (almost
-all of it their clock pins, see below) take 90.6% of release 1.2's power, and
-logic and SRAMs the rest. The grade's 7.5% more power follows its 6.4% higher
+Clocking dominates. The clock tree and the flops, whose power is almost all
+taken at their clock pins (section Clock network), draw 90.6% of release
+1.2's power, and logic and SRAMs the rest. The grade's 7.5% more power follows its 6.4% higher
 clock.
 
 Power by unit
@@ -603,11 +603,12 @@ length. Two bad inputs fail, as ``tests/checks/bad_inputs.sh`` runs them:
 
 .. code-block:: text
 
-   bad input power_short_line: POWER FAIL build/checks/bad/power_part/power/instances.tsv:100: unparsed line
-   bad input power_mixed_grades: POWER FAIL pcc_top_lane_mask macro group: sum 144.001145 mW against the report's 133.609368 mW
+   bad input power_short_line: POWER FAIL /tmp/bad_main/power_short/power/instances.tsv:100: unparsed line
+   bad input power_raised_instance: POWER FAIL pcc_part internal: sum 27.668778 mW against the report's 26.668778 mW
 
 By hand we also saw it fail on a renamed column, a missing ``instances.tsv``,
-an unparsed ``activity.tcl`` line and one macro's internal power raised by 1%.
+an unparsed ``activity.tcl`` line, one macro's internal power raised by 1%
+and the grade's partition beside release 1.2's top.
 
 Not measured here:
 
