@@ -1,26 +1,26 @@
 R23 Power analysis
 ==================
 
-This record breaks down the sign-off power of release 1.3 on both grades,
-with no change to the design. The figures come from the release 1.3 run R22
-at commit 350bab4, whose layouts and workload release 1.3.1 keeps, so its
-sign-off folders give the same tables. Every table names its source. All of
-them are printed by ``scripts/power_breakdown.py`` from the sign-off folders
-of one grade, and we regenerate the record by running, from the project
-root of the run:
+This record breaks down the sign-off power of release 1.3.1 on both grades,
+with no change to the design. The figures come from the release 1.3.1 run
+R23 at commit 6b7decc. Its layouts and workload are those of release 1.3's
+run R22, and the script printed the same tables from R22's folders. Every
+table names its source. All of them are printed by
+``scripts/power_breakdown.py`` from the sign-off folders of one grade, and
+we regenerate the record by running, from the project root of the run:
 
 .. code-block:: sh
 
    python3 scripts/power_breakdown.py --part build/signoff/pcc_part \
-       --top build/signoff/pcc_top_lane_mask --label "R22, 350bab4"
+       --top build/signoff/pcc_top_lane_mask --label "R23, 6b7decc"
    python3 scripts/power_breakdown.py --part build/signoff/pcc_part \
-       --top build/signoff/pcc_top --label "R22, 350bab4" --tables kinds
+       --top build/signoff/pcc_top --label "R23, 6b7decc" --tables kinds
    python3 scripts/power_breakdown.py --part build/signoff/pcc_part_125 \
-       --top build/signoff/pcc_top_125 --label "R22, 350bab4"
+       --top build/signoff/pcc_top_125 --label "R23, 6b7decc"
 
 The first and third commands print every table below (``--tables`` picks
 some: kinds, units, clock, sram, hold, largest, workload). Each ended in
-``POWER PASS`` on R22's folders. Release 1.2's product is the lane mask ECO's
+``POWER PASS`` on R23's folders. Release 1.2's product is the lane mask ECO's
 layout, so we use ``pcc_top_lane_mask`` for it. The release 1.1 layout
 ``pcc_top`` differs by 0.054 mW (the ECO's 52 cells) and appears only in the
 first table.
@@ -40,7 +40,7 @@ its own logic on the workload plus four times the partition on
 ``part_hazards``. The top's kind figures (internal, switching, leakage) cover
 its own logic alone, and its macro group holds the four partitions.
 
-.. list-table:: Power runs, R22 at 350bab4 (``--tables kinds``)
+.. list-table:: Power runs, R23 at 6b7decc (``--tables kinds``)
    :header-rows: 1
 
    * - level
@@ -80,7 +80,7 @@ times the length, as sign-off gives it.
 Power by kind and group
 -----------------------
 
-.. list-table:: Power by kind, mW (% of the top with partitions), R22 at 350bab4 (``--tables kinds``)
+.. list-table:: Power by kind, mW (% of the top with partitions), R23 at 6b7decc (``--tables kinds``)
    :header-rows: 1
 
    * - level
@@ -124,7 +124,7 @@ Power by kind and group
      - 0.036 (0.0)
      - 177.944 (100)
 
-.. list-table:: Power by group, mW (% of the top with partitions), R22 at 350bab4 (``--tables kinds``)
+.. list-table:: Power by group, mW (% of the top with partitions), R23 at 6b7decc (``--tables kinds``)
    :header-rows: 1
 
    * - level
@@ -180,7 +180,7 @@ every cell that it drives, or else of every cell that drives it, repeated
 until nothing changes. A register named after a top-level net belongs to the
 module that drives the net.
 
-.. list-table:: Power by unit, ``pcc_part``, R22 at 350bab4 (``--tables units``)
+.. list-table:: Power by unit, ``pcc_part``, R23 at 6b7decc (``--tables units``)
    :header-rows: 1
 
    * - unit
@@ -234,7 +234,7 @@ module that drives the net.
      - 16.141
      - 44.9
 
-.. list-table:: Power by unit, top's own logic, R22 at 350bab4 (``--tables units``)
+.. list-table:: Power by unit, top's own logic, R23 at 6b7decc (``--tables units``)
    :header-rows: 1
 
    * - unit
@@ -294,7 +294,7 @@ The scan clock distribution draws power only because the bench toggles
 Clock network
 -------------
 
-.. list-table:: Clock network, mW (% of level), R22 at 350bab4 (``--tables clock``)
+.. list-table:: Clock network, mW (% of level), R23 at 6b7decc (``--tables clock``)
    :header-rows: 1
 
    * - part
@@ -349,7 +349,7 @@ The top's ``core_clk`` tree is built of ``sg13g2_buf_16`` throughout: 605
 branch and leaf buffers for 2,705 flops, 15.926 mW, against the partition's
 ``sg13g2_buf_8`` leaves (10.4 uW a leaf against 26.4 uW at the top).
 
-.. list-table:: Partition clock gates on ``test=hazards``, R22 at 350bab4, both grades alike (``--tables clock``)
+.. list-table:: Partition clock gates on ``test=hazards``, R23 at 6b7decc, both grades alike (``--tables clock``)
    :header-rows: 1
 
    * - gate
@@ -390,7 +390,7 @@ clear of each of the 1,024 words of a drain, and the 2,048-word clear after
 reset for the 2P macros, and one write and one read of each of a record's 65
 words for the 1P result buffers.
 
-.. list-table:: SRAM accesses, all macros of a kind, R22 at 350bab4 (``--tables sram``)
+.. list-table:: SRAM accesses, all macros of a kind, R23 at 6b7decc (``--tables sram``)
    :header-rows: 1
 
    * - macros
@@ -429,7 +429,7 @@ never accessed. On the grade's workload the 2P needs are 15,828 reads and
 Hold and delay cells
 --------------------
 
-.. list-table:: Hold and delay cells, mW (% of level), R22 at 350bab4 (``--tables hold``)
+.. list-table:: Hold and delay cells, mW (% of level), R23 at 6b7decc (``--tables hold``)
    :header-rows: 1
 
    * - cells
@@ -461,7 +461,7 @@ mW over four copies (4.4%) in release 1.2 and 5.74 mW (3.2%) in the grade.
 Largest instances
 -----------------
 
-.. list-table:: Largest instances of release 1.2, R22 at 350bab4 (``--tables largest``)
+.. list-table:: Largest instances of release 1.2, R23 at 6b7decc (``--tables largest``)
    :header-rows: 1
 
    * - level
@@ -497,7 +497,7 @@ top's.
 Workload against the mission's load
 -----------------------------------
 
-.. list-table:: Workload, R22 at 350bab4 (``--tables workload``)
+.. list-table:: Workload, R23 at 6b7decc (``--tables workload``)
    :header-rows: 1
 
    * - figure
@@ -543,7 +543,7 @@ fall on a few bins at a time. It is close in photon rate but has fewer
 drains, so its back-end gate is open 68% of the time where the workload
 drains 80% of its length. Since 80.7% of the top's figure is four times the
 partition's, the sign-off power is an estimate of the workload's, likely on
-the low side, and its error is not known from R22's reports.
+the low side, and its error is not known from the reports.
 
 Recovery candidates
 -------------------
@@ -595,15 +595,16 @@ We leave out reading each ring word once for both beats: at 390 reads of a
 What was run and what was not
 -----------------------------
 
-We ran the three commands above on R22's sign-off folders, each ending in
-``POWER PASS``: every sum of ``instances.tsv`` matched the report's
-internal, switching, leakage, group and total figures within 0.01%, the top
-matched its own logic plus four partitions, and energy matched power times
-length. Two bad inputs fail, as ``tests/checks/bad_inputs.sh`` runs them:
+We ran the three commands above on R23's sign-off folders, each ending in
+``POWER PASS``, and on R22's with the same output. Every sum of
+``instances.tsv`` matched the report's internal, switching, leakage, group and
+total figures within 0.01%, the top matched its own logic plus four
+partitions, and energy matched power times length. Two bad inputs fail, as
+``tests/checks/bad_inputs.sh`` runs them:
 
 .. code-block:: text
 
-   bad input power_short_line: POWER FAIL /tmp/bad_main/power_short/power/instances.tsv:100: unparsed line
+   bad input power_short_line: POWER FAIL build/checks/bad/power_short/power/instances.tsv:100: unparsed line
    bad input power_raised_instance: POWER FAIL pcc_part internal: sum 27.668778 mW against the report's 26.668778 mW
 
 By hand we also saw it fail on a renamed column, a missing ``instances.tsv``,

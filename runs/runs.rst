@@ -393,3 +393,43 @@ each configuration.
      - 0
      - 0
      - 369,524
+   * - R23
+     - 6b7decc
+     - ``pcc_part``
+     - release 1.3.1, sign-off
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R23
+     - 6b7decc
+     - ``pcc_top_lane_mask``
+     - release 1.3.1, sign-off
+     - +0.074
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 366,407
+   * - R23
+     - 6b7decc
+     - ``pcc_part_125``
+     - release 1.3.1, sign-off
+     - +0.050
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 492,089
+   * - R23
+     - 6b7decc
+     - ``pcc_top_125``
+     - release 1.3.1, sign-off
+     - +0.421
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 369,524
