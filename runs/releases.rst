@@ -26,6 +26,11 @@ our own checks and the figures.
      - R22
      - release 1.2 and its 125 MHz grade ``pcc_part_125`` and ``pcc_top_125``
        (runs in R20 and R21)
+   * - 1.3.1
+     - 6b7decc
+     - R23
+     - release 1.3's layouts, with the lane mask's dropped record and frame 0
+       cases, reproducible views and the views' bad inputs
 
 Release 1.1
 -----------
@@ -64,6 +69,16 @@ findings SG-1 to SG-6 have their rows in the design review.
 
 .. image:: pcc_top_125_final.png
    :width: 600
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes no RTL and no layout. Its final DEFs are byte for byte
+those of release 1.3. It adds two epochs to the lane mask's bench run
+``lane_mask_reset`` and two hand mutants that they catch, writes the views
+the same in every run, and runs the views' read-back failures and the power
+breakdown among the checks' bad inputs. The power analysis of both grades is
+in record R23 Power analysis.
 
 How a release is run
 --------------------

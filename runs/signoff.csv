@@ -40,19 +40,19 @@ pcc_top,timed_endpoints,12466
 pcc_top,wire_length_um,1.59005e+06
 pcc_top_125,bench_lane_load_pct,100
 pcc_top_125,bench_result_latency_cycles,2105
-pcc_top_125,cell_area_um2,369200
+pcc_top_125,cell_area_um2,369524
 pcc_top_125,core_area_um2,7.43189e+06
 pcc_top_125,die_area_um2,7.48073e+06
 pcc_top_125,excepted_endpoints,262
 pcc_top_125,exceptions,15
-pcc_top_125,hold_slack_ns,0.091525
+pcc_top_125,hold_slack_ns,0.093832
 pcc_top_125,max_delays_ns,6
 pcc_top_125,period_ns,8
-pcc_top_125,power_mw,177.996
-pcc_top_125,setup_slack_ns,0.275553
+pcc_top_125,power_mw,177.944
+pcc_top_125,setup_slack_ns,0.421059
 pcc_top_125,synth_cells,13465
 pcc_top_125,timed_endpoints,12506
-pcc_top_125,wire_length_um,1.60188e+06
+pcc_top_125,wire_length_um,1.59526e+06
 pcc_top_lane_mask,bench_lane_load_pct,100
 pcc_top_lane_mask,bench_result_latency_cycles,2105
 pcc_top_lane_mask,cell_area_um2,366407
