@@ -8,8 +8,9 @@ RTL ?= rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # SPEED GRADE
 # GRADE=125 builds the 125 MHz grade with the same rules into folders of its own. It synthesizes
-# the lane mask's patched copy of the RTL, which the lane mask rules build, at 8.0 ns. Release 1.2
-# leaves GRADE empty.
+# the lane mask's patched copy of the RTL, which the lane mask rules build, at 8.0 ns. GRADE=lp
+# builds the low-power revision of release 1.2's product in the same way. Release 1.2 leaves GRADE
+# empty.
 GRADE ?=
 PART_BLOCK := pcc_part$(if $(GRADE),_$(GRADE))
 TOP_BLOCK := pcc_top$(if $(GRADE),_$(GRADE))
@@ -26,8 +27,14 @@ SYNTH_RTL := $(addprefix build/lane_mask/source/,$(RTL))
 # so before it starts the grade's make.
 SYNTH_INPUTS := $(RTL) eco/lane_mask/rtl.patch $(SYNTH_RTL)
 export CORE_PERIOD := 8.0
+else ifeq ($(GRADE),lp)
+# The low-power revision is release 1.2's product at its period, from the lane mask's copy with
+# the revision's own patch, which make low-power-source builds.
+SYNTH_PERIOD_PS := 8510
+SYNTH_RTL := $(addprefix build/low_power/source/,$(RTL))
+SYNTH_INPUTS := $(RTL) eco/lane_mask/rtl.patch $(wildcard low_power/rtl.patch) $(SYNTH_RTL)
 else
-$(error GRADE=$(GRADE) is no speed grade of this block)
+$(error GRADE=$(GRADE) is no speed grade or revision of this block)
 endif
 PART_SETUP := flow/pcc_part/setup.tcl $(if $(GRADE),flow/$(PART_BLOCK)/setup.tcl)
 GRADE_TCL := $(wildcard flow/grade/*.tcl)
@@ -158,3 +165,4 @@ include signoff.mk
 include flow/views.mk
 include eco/lane_mask/lane_mask.mk
 include grade/grade.mk
+include low_power/low_power.mk

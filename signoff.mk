@@ -25,12 +25,12 @@ endif
 TOP_FINAL := $(CHECK_SIGNOFF)/layout/final.v
 SCAN_CHAINS := $(if $(GRADE),$(TOP)/scan.chains,build/scan.chains)
 
-.PHONY: signoff signoff-1.2 signoff-125 signoff-grade signoff-part signoff-top own-checks scan-chains
+.PHONY: signoff signoff-1.2 signoff-125 signoff-lp signoff-grade signoff-part signoff-top own-checks scan-chains
 
-# Both grades build side by side, the grade in a make of its own. With -j4 each grade's partition
-# sign-off runs beside its top's flow. The own checks read the sign-off runs' outputs, so they
-# start after them, and -k lets every one of them run.
-signoff: signoff-1.2 signoff-125
+# Both grades and the low-power revision build side by side, the grade and the revision each in a
+# make of its own. With -j4 each partition's sign-off runs beside its top's flow. The own checks
+# read the sign-off runs' outputs, so they start after them, and -k lets every one of them run.
+signoff: signoff-1.2 signoff-125 signoff-lp
 
 signoff-1.2: signoff-lane-mask
 	$(MAKE) -k own-checks
@@ -39,6 +39,11 @@ signoff-1.2: signoff-lane-mask
 # make builds first and the grade's leaves alone.
 signoff-125: lane-mask-source grade-125-designs
 	$(MAKE) GRADE=125 signoff-grade
+
+# The revision's make reads the lane mask's patched sources with its own patch and its own
+# descriptions, which this make builds first.
+signoff-lp: low-power-source low-power-designs
+	$(MAKE) GRADE=lp signoff-grade
 
 signoff-grade: signoff-top
 	$(MAKE) -k own-checks
