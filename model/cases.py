@@ -830,6 +830,72 @@ def workload():
     return case
 
 
+# PARTITION WORKLOAD
+# The partition's power run replays u_part0's pins in the top's workload, cycle by cycle. A
+# lane word enters the FIFO at the rx_clk edge after its capture and reaches the pins three
+# edges after the first core_clk edge past that write (two synchronizer stages, the FIFO's read
+# register and the photon register). frame_swap comes in the cycle after the acceptance.
+# res_ready stays high, where the top lowers it for a few cycles after each result word.
+LANE_PIN_EDGES = 3
+SWAP_AFTER_ACCEPT = 1
+# The top's reset synchronizer lets the partitions out two edges after the first edge past
+# the release, and the partition bench releases rst_n at the first falling edge from 200 ns.
+# Each bench ends its run a fixed tail after its last event.
+RESET_SYNC_STAGES = 2
+TOP_QUIET_CYCLES = 2400
+BENCH_TAIL_CYCLES = 200
+
+
+def part_workload():
+    source = workload()
+    top = source.model
+    case = PartCase("workload", 31)
+
+    # The first line plays in the cycle after the clear's drain_done, and the last in the top's
+    # last cycle, so that both runs have the same length.
+    top_start = model.first_edge_after(model.RESET_RELEASE_PS) + RESET_SYNC_STAGES + model.CLEAR_MIN_CYCLES + 1
+    part_start = -(-model.RESET_RELEASE_PS // model.CORE_PERIOD_PS) + model.CLEAR_MIN_CYCLES + 1
+    last_marker_taken = top.markers[-1].transfer[1]
+    top_end = max(last_marker_taken + TOP_QUIET_CYCLES, max(top.record_done.values()) + BENCH_TAIL_CYCLES)
+    cycles = range(top_start, top_start + top_end + 1 - part_start)
+
+    # u_part0's pins: every lane 0 word moves ph_pixel and ph_bin, a good one raises ph_valid
+    pins = {}
+    for k, (valid, data) in enumerate(source.lanes[0]):
+        if valid:
+            written = model.rx_edge_ps(0, k + 1, source.periods[0])
+            pins[model.first_edge_after(written) + LANE_PIN_EDGES] = (model.lane_word_good(data), (data >> 8) & 7,
+                                                                         data & 0xFF)
+    swaps = {}
+    for _, _, marker, cfg, _, _ in top.closed:
+        if not marker.certain:
+            raise ValueError("part_workload: marker %d has no certain acceptance" % marker.index)
+        swaps[marker.accept[0] + SWAP_AFTER_ACCEPT] = cfg
+    if any(cycle not in cycles for cycle in list(pins) + list(swaps)):
+        raise ValueError("part_workload: a photon or swap outside the partition run")
+    if max(swaps) + SWAP_CERTAIN_CYCLES + BENCH_TAIL_CYCLES > top_end:
+        raise ValueError("part_workload: the last drain would end the partition run late")
+
+    pixel, bin_index = 0, 0
+    for cycle in cycles:
+        good = False
+        if cycle in pins:
+            good, pixel, bin_index = pins[cycle]
+        if cycle in swaps:
+            case.configs.append(swaps[cycle])
+        case.lines.append([int(cycle in swaps), int(good), pixel, bin_index])
+
+    # partition 0's words of every record
+    words = model.partition_drains(case.lines, case.configs)
+    records = [source.expected[n:n + model.RECORD_WORDS] for n in range(0, len(source.expected), model.RECORD_WORDS)]
+    own = [record[1 + 8 * p + w] for record in records for p in range(model.PIXELS) for w in (0, 1)]
+    if words != own:
+        wrong = sum(a != b for a, b in zip(words, own)) + abs(len(words) - len(own))
+        raise ValueError("part_workload: %d of %d words differ from partition 0's words of the workload's records"
+                         % (wrong, len(own)))
+    return case
+
+
 def commands():
     case = TopCase("commands", 22)
     case.policy["window"] = "quiet"
@@ -1326,7 +1392,7 @@ def check_folder(folder):
 
 
 PART_CASES = [part_hazards, part_dark, part_edges, part_peaks, part_exhaust, part_saturate,
-              part_backtoback, part_random, part_reset, part_reset_random]
+              part_backtoback, part_random, part_reset, part_reset_random, part_workload]
 TOP_CASES = [workload, commands, stall, lanes, core_reset, lane_reset, totals, ring, resets, reset_cut]
 
 

@@ -81,7 +81,7 @@
                  zone = zone or "lane_reset"
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -842,7 +842,7 @@
+@@ -908,7 +908,7 @@
      case.configure(1000, cfg, garbage=True)
      first = 2600
      start = 1100
@@ -90,7 +90,7 @@
      for number, offset in enumerate(offsets):
          second = first + offset
          behind = 2 if number else 0
-@@ -866,7 +866,7 @@
+@@ -932,7 +932,7 @@
          if number == 5:
              for n in range(20):
                  case.command(first - 300 + 5 * n, command_word(rng.choice(unknown), rng.randrange(1 << 28)))
@@ -99,7 +99,7 @@
              case.command(first + 2, command_word(0xC, 0x1234567))
          if number == 6:
              case.command(first + 1, command_word(model.OPCODE_OWN_SHIFT, 0xABCDEF5))
-@@ -1256,6 +1256,285 @@
+@@ -1322,6 +1322,285 @@
      return case
  
  
@@ -385,10 +385,10 @@
  # READ-BACK CHECK
  WIDTHS = {"ph.hex": 32, "cfg.hex": 80, "params.hex": 32, "expected.hex": 64, "mask.hex": 64,
            "resets.hex": 64, "cmd.hex": 64, "events.hex": 64, "lane0.hex": 16, "lane1.hex": 16, "lane2.hex": 16,
-@@ -1327,7 +1606,8 @@
+@@ -1393,7 +1672,8 @@
  
  PART_CASES = [part_hazards, part_dark, part_edges, part_peaks, part_exhaust, part_saturate,
-               part_backtoback, part_random, part_reset, part_reset_random]
+               part_backtoback, part_random, part_reset, part_reset_random, part_workload]
 -TOP_CASES = [workload, commands, stall, lanes, core_reset, lane_reset, totals, ring, resets, reset_cut]
 +TOP_CASES = [workload, commands, stall, lanes, core_reset, lane_reset, totals, ring, resets, reset_cut,
 +             lane_mask, lane_mask_reset]
