@@ -50,7 +50,8 @@
       "+test=backtoback",
       "+test=random",
       "+test=reset",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=workload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -54,3 +54,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# u_part0's pins in the top's workload
+[power]
+workload = "test=workload"

@@ -56,3 +56,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# u_part0's pins in the top's workload, by the name that sign-off gives the grade's run
+[power]
+workload = "test=workload,cases=cases,period_ns=8.0"
