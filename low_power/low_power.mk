@@ -7,7 +7,7 @@ LOW_POWER_SOURCE := $(LOW_POWER)/source
 LOW_POWER_PATCHES := $(wildcard low_power/rtl.patch)
 LOW_POWER_DESIGNS := build/pcc_part_lp/design.json build/pcc_top_lp/design.json
 
-.PHONY: low-power-source low-power-designs
+.PHONY: low-power-source low-power-designs low-power-mutants
 
 low-power-source: $(LOW_POWER)/source.done
 low-power-designs: $(LOW_POWER_DESIGNS)
@@ -31,3 +31,20 @@ build/pcc_top_lp/design.json: $(LOW_POWER)/source.done eco/lane_mask/design.py
 	@mkdir -p $(@D)
 	$(PYTHON) eco/lane_mask/design.py $(LOW_POWER_SOURCE) $(LANE_MASK_RUNS) > $@.new
 	mv $@.new $@
+
+# HAND MUTANTS
+# Each gate group's mutant runs on the partition's bench and on the top's, but the ring's, which
+# only the top holds. The second run of each level leaves out the RTL's assertions, so that it
+# shows what the bench's own checks catch. The lane mask's mutants run on the revision's copy.
+LOW_POWER_MUTANTS := $(sort $(wildcard low_power/mutants/*.patch))
+LOW_POWER_PART_MUTANTS := $(filter-out low_power/mutants/ring_%,$(LOW_POWER_MUTANTS))
+LOW_POWER_MUTANT_RUN := $(PYTHON) eco/lane_mask/mutants/run.py --source $(LOW_POWER_SOURCE) --jobs $(SIGNOFF_JOBS)
+
+low-power-mutants: $(LOW_POWER_DESIGNS)
+	$(LOW_POWER_MUTANT_RUN) --design build/pcc_part_lp/design.json --out $(LOW_POWER)/mutants/part $(LOW_POWER_PART_MUTANTS)
+	$(LOW_POWER_MUTANT_RUN) --design build/pcc_part_lp/design.json --out $(LOW_POWER)/mutants/part_bench \
+	    --define SYNTHESIS $(LOW_POWER_PART_MUTANTS)
+	$(LOW_POWER_MUTANT_RUN) --design build/pcc_top_lp/design.json --out $(LOW_POWER)/mutants/top $(LOW_POWER_MUTANTS)
+	$(LOW_POWER_MUTANT_RUN) --design build/pcc_top_lp/design.json --out $(LOW_POWER)/mutants/top_bench \
+	    --define SYNTHESIS $(LOW_POWER_MUTANTS)
+	$(LOW_POWER_MUTANT_RUN) --design build/pcc_top_lp/design.json --out $(LOW_POWER)/lane_mask_mutants

@@ -57,11 +57,12 @@ def read_design(path, source):
 
 
 # ONE MUTANT
-def build(folder, rtl, design, models, log):
+def build(folder, rtl, design, models, log, defines):
     command = ["verilator", "--binary", "--timing", "--timescale", design["bench"].get("timescale") or "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique", "-j", "1",
                "--Mdir", os.path.join(folder, "obj"), "--top-module", design["bench"]["top"], "-o", "bench"]
+    command += [f"-D{name}" for name in defines]
     command += models + [os.path.join(folder, name) for name in rtl]
     command += [os.path.join(ROOT, name) for name in design["bench"]["files"]]
     with open(log, "w") as file:
@@ -80,6 +81,9 @@ def run(binary, plusargs, period, log, timeout):
             return False, "timed out"
     with open(log) as file:
         lines = file.read().splitlines()
+    failed = next((line for line in lines if "Assertion failed" in line), None)
+    if failed:
+        return False, "assertion: " + failed.split(": ")[-1]
     if result.returncode != 0:
         return False, f"exit code {result.returncode}"
     if any("BENCH FAIL" in line or line.startswith("%Error") for line in lines):
@@ -107,7 +111,7 @@ def mutant(name, patch, args, source, rtl, design, runs, period, models):
         original = os.path.join(ROOT, source)
         if all(same_file(os.path.join(original, path), os.path.join(folder, path)) for path in rtl):
             raise RunnerError(f"{name}: patch changes no RTL file")
-    binary = build(folder, rtl, design, models, os.path.join(folder, "build.log"))
+    binary = build(folder, rtl, design, models, os.path.join(folder, "build.log"), args.define)
     outcomes = []
     for plusargs in runs:
         label = plusargs.split()[0].lstrip("+")
@@ -128,6 +132,8 @@ def main():
     parser.add_argument("--out", default="build/lane_mask/mutants")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120.0)
+    parser.add_argument("--define", action="append", default=[],
+                        help="Verilator define, such as SYNTHESIS to leave out the RTL's assertions")
     args = parser.parse_args()
     args.out = os.path.join(ROOT, args.out)
 
