@@ -7,7 +7,7 @@ LOW_POWER_SOURCE := $(LOW_POWER)/source
 LOW_POWER_PATCHES := $(wildcard low_power/rtl.patch)
 LOW_POWER_DESIGNS := build/pcc_part_lp/design.json build/pcc_top_lp/design.json
 
-.PHONY: low-power-source low-power-designs low-power-mutants
+.PHONY: low-power-source low-power-designs low-power-mutants low-power-xcheck
 
 low-power-source: $(LOW_POWER)/source.done
 low-power-designs: $(LOW_POWER_DESIGNS)
@@ -48,3 +48,7 @@ low-power-mutants: $(LOW_POWER_DESIGNS)
 	$(LOW_POWER_MUTANT_RUN) --design build/pcc_top_lp/design.json --out $(LOW_POWER)/mutants/top_bench \
 	    --define SYNTHESIS $(LOW_POWER_MUTANTS)
 	$(LOW_POWER_MUTANT_RUN) --design build/pcc_top_lp/design.json --out $(LOW_POWER)/lane_mask_mutants
+
+# FOUR-STATE RUN
+low-power-xcheck: $(LOW_POWER)/source.done
+	scripts/xcheck rtl $(LOW_POWER_SOURCE)/rtl low_power
