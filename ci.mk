@@ -3,10 +3,12 @@ SIGNOFF_JOBS ?= 8
 CI := build/ci
 
 .PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top \
-        ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125
+        ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125 \
+        ci-synth-lp ci-function-part-lp ci-function-top-lp ci-place-part-lp ci-early-part-lp ci-early-top-lp
 
 ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top \
-    ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125
+    ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125 \
+    ci-synth-lp ci-function-part-lp ci-function-top-lp ci-early-part-lp ci-early-top-lp low-power-xcheck low-power-mutants
 
 # MODEL AND CASES
 # The cases are generated files, so regenerating them must leave the checkout unchanged.
@@ -70,3 +72,25 @@ ci-early-part-125: ci-place-part-125 grade-125-designs
 ci-early-top-125: ci-place-part-125 grade-125-designs
 	signoff run signoff/pcc_top_125.toml --early build/pcc_top_125/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_125.early \
 	    -D partition_views=build/pcc_part_125/abstract -D partition_typical=build/pcc_part_125/abstract/pcc_part_typical.lib
+
+# LOW-POWER REVISION
+# The revision's RTL differs from the lane mask's by its clock gates, so its benches, mutants and
+# coverage run here with its synthesis, its partition's placement and both levels' early runs.
+ci-synth-lp: low-power-source
+	$(MAKE) GRADE=lp synth-part synth-top
+
+ci-function-part-lp: low-power-designs
+	signoff run signoff/pcc_part_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_part_lp.function
+
+ci-function-top-lp: low-power-designs
+	signoff run signoff/pcc_top_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_lp.function
+
+ci-place-part-lp: ci-synth-lp
+	$(MAKE) GRADE=lp place-part check-floorplan-part check-timing-part abstract-part
+
+ci-early-part-lp: ci-place-part-lp low-power-designs
+	signoff run signoff/pcc_part_lp.toml --early build/pcc_part_lp/3_place.odb -j $(SIGNOFF_JOBS) --out $(CI)/pcc_part_lp.early
+
+ci-early-top-lp: ci-place-part-lp low-power-designs
+	signoff run signoff/pcc_top_lp.toml --early build/pcc_top_lp/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top_lp.early \
+	    -D partition_views=build/pcc_part_lp/abstract -D partition_typical=build/pcc_part_lp/abstract/pcc_part_typical.lib
