@@ -163,6 +163,7 @@ include flow/top_backend.mk
 include ci.mk
 include signoff.mk
 include flow/views.mk
+include flow/power.mk
 include eco/lane_mask/lane_mask.mk
 include grade/grade.mk
 include low_power/low_power.mk
