@@ -28,7 +28,7 @@ expect_pass() {
     local name=$1
     shift
     if "$@" > $bad/$name.log 2>&1; then
-        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS) ' $bad/$name.log | tail -1)"
+        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS|STAGE POWER) ' $bad/$name.log | tail -1)"
     else
         echo "good copy $name: the check failed, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         failed=$((failed + 1))
@@ -220,6 +220,40 @@ else
     echo "bad input power_short_line and power_raised_instance: no sign-off power reports"
     failed=$((failed + 2))
 fi
+
+# STAGE POWER
+# The partition's clock tree stage on its power run, then the same netlist's activity cut short,
+# under another scope and with a clock gate that passes every edge, and bench runs that fail or
+# do not finish. The bad cases reuse the good run's build.
+stage_power() {
+    python3 scripts/stage_power.py --block pcc_part --odb build/pcc_part/4_cts.odb --design designs/pcc_part.json \
+        --work $bad/stage_power --run "$@"
+}
+expect_pass stage_power_good stage_power test=hazards --report $bad/stage_power_good.txt
+saif=$bad/stage_power/run.saif
+if [ -s $saif ]; then
+    head -c $(($(stat -c %s $saif) / 2)) $saif > $bad/stage_power_cut.saif
+    sed 's/^  (INSTANCE dut$/  (INSTANCE other/' $saif > $bad/stage_power_scope.saif
+    python3 - $saif $bad/stage_power_gate.saif <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+block = re.search(r"\(INSTANCE g_engine\[0\]\.u_clock_gate\.u_cell\n.*?\n   \)\n", text, flags=re.S)
+clock = re.search(r"\(CLK .*?\(TC (\d+)\)\)", block.group(0))
+gated = re.sub(r"(\(GCLK .*?\(TC )\d+\)", rf"\g<1>{clock.group(1)})", block.group(0))
+open(sys.argv[2], "w").write(text.replace(block.group(0), gated))
+PYTHON
+fi
+expect_failure stage_power_cut_saif "STAGE POWER FAIL: openroad power step" \
+    stage_power test=hazards --saif $bad/stage_power_cut.saif --report $bad/stage_power_cut.txt
+expect_failure stage_power_scope "STAGE POWER FAIL: the SAIF annotates 0.0% of the pins" \
+    stage_power test=hazards --saif $bad/stage_power_scope.saif --report $bad/stage_power_scope.txt
+expect_failure stage_power_gate "STAGE POWER FAIL: clock gate g_engine[0].u_clock_gate.u_cell passes 1.000" \
+    stage_power test=hazards --saif $bad/stage_power_gate.saif --report $bad/stage_power_gate.txt
+expect_failure stage_power_no_case "STAGE POWER FAIL: bench run +test=missing" \
+    stage_power test=missing --report $bad/stage_power_no_case.txt
+expect_failure stage_power_timeout "STAGE POWER FAIL: bench timed out after 1 s" \
+    stage_power test=hazards --timeout 1 --report $bad/stage_power_timeout.txt
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
