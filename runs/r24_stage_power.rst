@@ -225,7 +225,7 @@ All runs used 4 threads.
      - 194 s
 
 A second run of the same netlist reuses the build, so another bench run of
-one partition database takes about 15 s.
+one partition database takes about 10 s.
 
 Bad inputs
 ----------

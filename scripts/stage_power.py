@@ -278,7 +278,7 @@ def main():
             times.append(f"netlist {time.time() - clock:.0f} s")
             clock = time.time()
             binary, options = build_bench(design, need(netlist), work, arguments.threads, os.path.abspath(saif))
-            times.append(" ".join(["build", options, f"{time.time() - clock:.0f} s"]).replace("  ", " "))
+            times.append(f"build {options + ' ' if options else ''}{time.time() - clock:.0f} s")
             clock = time.time()
             figures = run_bench(binary, plusargs, saif, work, arguments.timeout)
             times.append(f"bench {time.time() - clock:.0f} s")
@@ -311,6 +311,9 @@ def main():
         say("STAGE POWER PASS")
     except (StageFail, SystemExit) as error:
         say(f"STAGE POWER FAIL: {error}")
+        status = 1
+    except (KeyError, StopIteration, ValueError, OSError) as error:
+        say(f"STAGE POWER FAIL: {type(error).__name__} {error}")
         status = 1
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as file:
