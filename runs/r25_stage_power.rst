@@ -1,4 +1,4 @@
-R24 Power estimate at the clock tree stage
+R25 Power estimate at the clock tree stage
 ==========================================
 
 The low-power revision judges each change at the clock tree stage, before
