@@ -433,3 +433,43 @@ each configuration.
      - 0
      - 0
      - 369,524
+   * - R24
+     - e7e8a04
+     - ``pcc_part``
+     - sign-off on R23's layouts, partition workload
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R24
+     - e7e8a04
+     - ``pcc_top_lane_mask``
+     - sign-off on R23's layouts, partition workload
+     - +0.074
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 366,407
+   * - R24
+     - e7e8a04
+     - ``pcc_part_125``
+     - sign-off on R23's layouts, partition workload
+     - +0.050
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 492,089
+   * - R24
+     - e7e8a04
+     - ``pcc_top_125``
+     - sign-off on R23's layouts, partition workload
+     - +0.421
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 369,524

@@ -6,7 +6,7 @@ pcc_part,excepted_endpoints,0
 pcc_part,exceptions,6
 pcc_part,hold_slack_ns,0.085735
 pcc_part,period_ns,8.51
-pcc_part,power_mw,33.3856
+pcc_part,power_mw,38.5927
 pcc_part,setup_slack_ns,0.010111
 pcc_part,synth_cells,19980
 pcc_part,timed_endpoints,18448
@@ -18,7 +18,7 @@ pcc_part_125,excepted_endpoints,0
 pcc_part_125,exceptions,6
 pcc_part_125,hold_slack_ns,0.092361
 pcc_part_125,period_ns,8
-pcc_part_125,power_mw,35.9836
+pcc_part_125,power_mw,41.1911
 pcc_part_125,setup_slack_ns,0.049505
 pcc_part_125,synth_cells,19980
 pcc_part_125,timed_endpoints,18448
@@ -33,7 +33,7 @@ pcc_top,exceptions,15
 pcc_top,hold_slack_ns,0.100302
 pcc_top,max_delays_ns,6
 pcc_top,period_ns,8.51
-pcc_top,power_mw,165.463
+pcc_top,power_mw,186.291
 pcc_top,setup_slack_ns,0.075325
 pcc_top,synth_cells,12857
 pcc_top,timed_endpoints,12466
@@ -48,7 +48,7 @@ pcc_top_125,exceptions,15
 pcc_top_125,hold_slack_ns,0.093832
 pcc_top_125,max_delays_ns,6
 pcc_top_125,period_ns,8
-pcc_top_125,power_mw,177.944
+pcc_top_125,power_mw,198.774
 pcc_top_125,setup_slack_ns,0.421059
 pcc_top_125,synth_cells,13465
 pcc_top_125,timed_endpoints,12506
@@ -63,7 +63,7 @@ pcc_top_lane_mask,exceptions,15
 pcc_top_lane_mask,hold_slack_ns,0.098217
 pcc_top_lane_mask,max_delays_ns,6
 pcc_top_lane_mask,period_ns,8.51
-pcc_top_lane_mask,power_mw,165.517
+pcc_top_lane_mask,power_mw,186.345
 pcc_top_lane_mask,setup_slack_ns,0.074369
 pcc_top_lane_mask,synth_cells,13465
 pcc_top_lane_mask,timed_endpoints,12506
