@@ -6,6 +6,8 @@ LOW_POWER := build/low_power
 LOW_POWER_SOURCE := $(LOW_POWER)/source
 LOW_POWER_PATCHES := $(wildcard low_power/rtl.patch)
 LOW_POWER_DESIGNS := build/pcc_part_lp/design.json build/pcc_top_lp/design.json
+# The revision's views name it like a grade's, at release 1.2's period.
+GRADE_lp_PERIOD := 8.51
 
 .PHONY: low-power-source low-power-designs low-power-mutants low-power-xcheck
 
