@@ -28,19 +28,10 @@ proc clock_offset {launch_pin capture_pin launch_steps capture_steps} {
     return [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_min_rise] - $credit}]
 }
 
-# An arrival query drops the paths that find_timing_paths gave, so their pins are read first.
 proc read_offsets {macro} {
-    set outputs [get_pins -of_objects $macro -filter "direction == output"]
     set offsets {}
     foreach clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"] {
-        set reads {}
-        foreach path [find_timing_paths -from $clock_pin -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-            if {![$path is_check]} {
-                error "[get_full_name $clock_pin] reads into [get_full_name [$path pin]], which no register check times"
-            }
-            lappend reads [list [get_property $path endpoint_clock_pin] [lreverse [[$path path] pins]] [lreverse [[$path target_clk_path] pins]]]
-        }
-        foreach read $reads {
+        foreach read [levels::sram_reads $clock_pin] {
             lassign $read capture_pin launch_steps capture_steps
             set offset [clock_offset $clock_pin $capture_pin $launch_steps $capture_steps]
             lappend offsets [list $offset [get_property $clock_pin lib_pin_name] [get_full_name [get_cells -of_objects $capture_pin]]]
@@ -118,11 +109,7 @@ proc clock_report {} {
     }
 
     # SRAM CLOCK AGAINST ITS CAPTURE FLOPS
-    set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-    if {![llength $macros]} {
-        error "no SRAM macro in $levels::design"
-    }
-    foreach macro $macros {
+    foreach macro [levels::sram_macros] {
         set name [get_full_name $macro]
         set offsets [lsort -real -index 0 [read_offsets $macro]]
         set flops [lsort -unique [lmap offset $offsets { lindex $offset 2 }]]

@@ -243,6 +243,30 @@ namespace eval levels {
         return $sinks
     }
 
+    # SRAM READS
+    proc sram_macros {} {
+        set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+        if {![llength $macros]} {
+            error "no SRAM macro in $levels::design"
+        }
+        return $macros
+    }
+
+    # Each register that a macro clock pin's DOUT pins reach through logic, as its clock pin with
+    # the pins of the launch and the capture clock path. An arrival query drops the paths that
+    # find_timing_paths gave, so their pins are read here at once.
+    proc sram_reads {clock_pin} {
+        set outputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"]
+        set reads {}
+        foreach path [find_timing_paths -from $clock_pin -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            if {![$path is_check]} {
+                error "[get_full_name $clock_pin] reads into [get_full_name [$path pin]], which no register check times"
+            }
+            lappend reads [list [get_property $path endpoint_clock_pin] [lreverse [[$path path] pins]] [lreverse [[$path target_clk_path] pins]]]
+        }
+        return $reads
+    }
+
     # SESSIONS
     # Run this script again in a session of its own for each setting, since a generated or
     # propagated clock mixes corners in one session. Each setting is a dict of environment values.
