@@ -26,16 +26,7 @@ proc region_slacks {delay} {
 }
 
 proc flat_timing {} {
-    set corner [levels::corner]
-    set mode [levels::env MODE]
-    if {$mode ni $::modes} {
-        error "MODE must be one of $::modes, not '$mode'"
-    }
-    if {[levels::env ODB] ne ""} {
-        error "flat timing reads both levels' netlists and SPEF files, not a database"
-    }
-    levels::load_design $corner
-    levels::read_sdc $mode
+    lassign [levels::load_flat $::modes] corner mode
 
     file mkdir $::report_dir
     set report $::report_dir/${mode}_$corner.rpt

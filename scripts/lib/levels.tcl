@@ -14,9 +14,15 @@ namespace eval levels {
     }
 
     # A path may hold {corner}, for parasitics written one file a corner, and a * where sign-off
-    # names a corner by its voltage and temperature. It must then match one file.
+    # names a corner by its voltage and temperature. It must then match one file. Sign-off's
+    # names begin with typ for the typical corner.
     proc need_file {variable} {
-        set path [string map [list "{corner}" [env CORNER]] [env $variable]]
+        set path [env $variable]
+        set corner [env CORNER]
+        if {[string first * $path] >= 0 && $corner eq "typical"} {
+            set corner typ
+        }
+        set path [string map [list "{corner}" $corner] $path]
         if {$path eq ""} {
             error "$variable is not set"
         }
@@ -33,10 +39,13 @@ namespace eval levels {
         return $path
     }
 
-    proc corner {} {
+    proc corner {{corners ""}} {
+        if {$corners eq ""} {
+            set corners $::corners
+        }
         set corner [env CORNER]
-        if {$corner ni $::corners} {
-            error "CORNER must be one of $::corners, not '$corner'"
+        if {$corner ni $corners} {
+            error "CORNER must be one of $corners, not '$corner'"
         }
         return $corner
     }
@@ -103,6 +112,21 @@ namespace eval levels {
             check_annotation
             puts "LEVELS flat pcc_top from $top_netlist and $part_netlist, parasitics $top_spef and $part_spef on [llength $copies] copies, corner $corner"
         }
+    }
+
+    # One corner and mode of both levels read flat, from CORNER and MODE.
+    proc load_flat {modes {corners ""}} {
+        set corner [corner $corners]
+        set mode [env MODE]
+        if {$mode ni $modes} {
+            error "MODE must be one of $modes, not '$mode'"
+        }
+        if {[env ODB] ne ""} {
+            error "[file tail [info script]] reads both levels' netlists and SPEF files, not a database"
+        }
+        load_design $corner
+        read_sdc $mode
+        return [list $corner $mode]
     }
 
     proc block_masters {} {
