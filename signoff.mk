@@ -70,7 +70,7 @@ $(SCAN_CHAINS): $(PART)/3_place.odb $(TOP)/3_place.odb
 # OWN CHECKS
 # One target a check, so that make -k runs every one of them when one fails.
 # The checks' own bad inputs run once, with release 1.2's make.
-OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-flat check-lanes check-tm2 \
+OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-clock-slew check-flat check-lanes check-tm2 \
     $(if $(GRADE),,check-bad-inputs)
 FLAT_ENV = TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) PART_DIR=$(PART) \
     TOP_SPEF='$(CHECK_SIGNOFF)/parasitics/{corner}_*.spef' PART_SPEF='$(SIGNOFF_OUT)/$(PART_BLOCK)/parasitics/{corner}_*.spef'
@@ -91,6 +91,8 @@ check-scan-members: $(CHECK_CHAINS)
 SRAM_OFFSET_LIMIT_NS := $(if $(GRADE),0.0,0.25)
 check-clock:
 	$(FLAT_ENV) SRAM_OFFSET_LIMIT_NS=$(SRAM_OFFSET_LIMIT_NS) sta -no_init -exit scripts/clock_report.tcl
+check-clock-slew:
+	$(FLAT_ENV) sta -no_init -exit scripts/clock_slew.tcl
 check-flat:
 	$(FLAT_ENV) REPORT_DIR=build/checks/flat_timing$(if $(GRADE),_$(GRADE)) sta -no_init -exit scripts/flat_timing.tcl
 check-lanes:
