@@ -96,6 +96,29 @@ expect_failure flat_no_spef "TOP_SPEF: missing or empty file" env TOP_NETLIST=bu
 expect_failure flat_spef_pattern "TOP_SPEF: 0 files match" env TOP_NETLIST=build/pcc_top/1_synth.v PART_NETLIST=build/pcc_part/1_synth.v \
     TOP_SPEF="$bad/{corner}_*.spef" PART_SPEF="$bad/{corner}_*.spef" MODE=func CORNER=slow sta -no_init -exit scripts/flat_timing.tcl
 
+# CLOCK SLEW
+# The leaf buffer of a ring SRAM's clock becomes the weakest buffer in a copy of release 1.2's top.
+python3 - build/signoff/pcc_top_lane_mask/layout/final.v $bad/pcc_top_weak_leaf.v <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+leaf = re.search(r"\\u_ring\.g_buffer\[0\]\.u_buffer\.u_macro\s+\(\.A_CLK\((\S+)\)", text)
+if not leaf:
+    sys.exit(f"no ring SRAM clock in {sys.argv[1]}")
+text, count = re.subn(rf"\bsg13g2_buf_\d+( \S+ \(\.X\({re.escape(leaf.group(1))}\))", r"sg13g2_buf_1\1", text)
+if count != 1:
+    sys.exit(f"no buffer drives {leaf.group(1)}")
+open(sys.argv[2], "w").write(text)
+PYTHON
+clock_slew() {
+    env TOP_NETLIST=$1 PART_NETLIST=build/signoff/pcc_part/layout/final.v PART_DIR=build/pcc_part \
+        TOP_SPEF="build/signoff/pcc_top_lane_mask/parasitics/{corner}_*.spef" PART_SPEF="build/signoff/pcc_part/parasitics/{corner}_*.spef" \
+        CORNER=slow MODE=func sta -no_init -exit scripts/clock_slew.tcl
+}
+expect_failure clock_slew_missing "TOP_NETLIST: missing or empty file" clock_slew $bad/missing.v
+expect_failure clock_slew_weak_leaf "CLOCK_SLEW FAIL sram slow func at u_ring.g_buffer[0].u_buffer.u_macro/A_CLK" \
+    clock_slew $bad/pcc_top_weak_leaf.v
+
 # TOPMETAL2
 ${PYTHON_EXE:-python3} tests/checks/tm2_cases.py $bad > /dev/null
 expect_failure tm2_close_lines "TM2.bR violations" ${PYTHON_EXE:-python3} scripts/tm2_spacing.py $bad/tm2_bad.gds
