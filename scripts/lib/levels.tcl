@@ -14,9 +14,15 @@ namespace eval levels {
     }
 
     # A path may hold {corner}, for parasitics written one file a corner, and a * where sign-off
-    # names a corner by its voltage and temperature. It must then match one file.
+    # names a corner by its voltage and temperature. It must then match one file. Sign-off's
+    # names begin with typ for the typical corner.
     proc need_file {variable} {
-        set path [string map [list "{corner}" [env CORNER]] [env $variable]]
+        set path [env $variable]
+        set corner [env CORNER]
+        if {[string first * $path] >= 0 && $corner eq "typical"} {
+            set corner typ
+        }
+        set path [string map [list "{corner}" $corner] $path]
         if {$path eq ""} {
             error "$variable is not set"
         }
@@ -33,10 +39,13 @@ namespace eval levels {
         return $path
     }
 
-    proc corner {} {
+    proc corner {{corners ""}} {
+        if {$corners eq ""} {
+            set corners $::corners
+        }
         set corner [env CORNER]
-        if {$corner ni $::corners} {
-            error "CORNER must be one of $::corners, not '$corner'"
+        if {$corner ni $corners} {
+            error "CORNER must be one of $corners, not '$corner'"
         }
         return $corner
     }
@@ -103,6 +112,21 @@ namespace eval levels {
             check_annotation
             puts "LEVELS flat pcc_top from $top_netlist and $part_netlist, parasitics $top_spef and $part_spef on [llength $copies] copies, corner $corner"
         }
+    }
+
+    # One corner and mode of both levels read flat, from CORNER and MODE.
+    proc load_flat {modes {corners ""}} {
+        set corner [corner $corners]
+        set mode [env MODE]
+        if {$mode ni $modes} {
+            error "MODE must be one of $modes, not '$mode'"
+        }
+        if {[env ODB] ne ""} {
+            error "[file tail [info script]] reads both levels' netlists and SPEF files, not a database"
+        }
+        load_design $corner
+        read_sdc $mode
+        return [list $corner $mode]
     }
 
     proc block_masters {} {
@@ -241,6 +265,30 @@ namespace eval levels {
             lappend sinks $pin
         }
         return $sinks
+    }
+
+    # SRAM READS
+    proc sram_macros {} {
+        set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+        if {![llength $macros]} {
+            error "no SRAM macro in $levels::design"
+        }
+        return $macros
+    }
+
+    # Each register that a macro clock pin's DOUT pins reach through logic, as its clock pin with
+    # the pins of the launch and the capture clock path. An arrival query drops the paths that
+    # find_timing_paths gave, so their pins are read here at once.
+    proc sram_reads {clock_pin} {
+        set outputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"]
+        set reads {}
+        foreach path [find_timing_paths -from $clock_pin -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            if {![$path is_check]} {
+                error "[get_full_name $clock_pin] reads into [get_full_name [$path pin]], which no register check times"
+            }
+            lappend reads [list [get_property $path endpoint_clock_pin] [lreverse [[$path path] pins]] [lreverse [[$path target_clk_path] pins]]]
+        }
+        return $reads
     }
 
     # SESSIONS
