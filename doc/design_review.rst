@@ -7,7 +7,8 @@ cases S-1 to S-4, and a check of every reset against the interface added S-5
 to S-8. A review of the lane mask ECO after release 1.1 added ECO-1 to ECO-4.
 ECO-5 is a gap in the interface note that we found when we extended the
 ECO's bench. A review of the 125 MHz speed grade after release 1.2 added SG-1
-to SG-6. Each row gives the failing case, its severity, the fix that
+to SG-6. A review of the low-power revision after release 1.3.1 added PW-1
+to PW-6. Each row gives the failing case, its severity, the fix that
 the design now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/pcc_tb.sv`` (top) or
 ``tb/pcc_part_tb.sv`` (partition), and each plays the case folder of that name
@@ -382,3 +383,63 @@ lane mask ECO gave no severities, and we graded ECO-1 to ECO-5 ourselves.
        the grade. The layouts that sign-off reads keep ``pcc_part`` and
        ``pcc_top``, as the integration notes say.
      - ``make GRADE=125 views`` for both levels, read back (R22)
+   * - PW-1
+     - If the lane mask's bench patch held bench code, folding the ECO's RTL
+       into the sources would run it under release 1.1's bench, and the
+       locked benches could not take the code later.
+     - serious, no fault
+     - None needed. The bench patch changes only the model's tests, and the
+       benches read every case by ``+test=NAME``. Nothing is folded (PW-2).
+     - the lock of ``tb/`` and the bench patch, the lane mask runs in
+       ``pcc_top_lp``'s bench, and the lane mask's 12 hand mutants on the
+       revision's copy (``make low-power-mutants``)
+   * - PW-2
+     - Folding the lane mask ECO into the released RTL would drop
+       ``pcc_top_lane_mask`` and release 1.1's top from ``make signoff``, and a
+       clean checkout could no longer rebuild the layout that the chip's views
+       come from.
+     - serious
+     - The revision is a build of its own (``GRADE=lp``) from the lane mask's
+       copy with ``low_power/rtl.patch`` and its own flow scripts. The released
+       RTL, scripts and layouts do not change.
+     - release 1.4's ``make signoff`` from an empty build folder, with its DEF
+       comparison against R23
+   * - PW-3
+     - One partition workload cannot match both grades, since the lanes stay
+       at 100 MHz, and a regenerated case could differ between the baseline
+       and the revision unseen.
+     - minor
+     - ``part_workload`` is generated from the top's workload at each grade's
+       period and stops unless its words equal partition 0's. The baseline
+       keeps the checksum of every case folder that the power runs read.
+     - R24 (figures and checksums), and the revision's records on the same
+       folders
+   * - PW-4
+     - Leaves sized exactly to the slew limit at the tree stage go over it
+       once routed nets add their load, and a slower SRAM clock moves the read
+       paths off their budget.
+     - minor
+     - Leaves take the smallest buffer whose slew at slow stays within 120 ps,
+       80% of the 150 ps clock-pin limit, at the tree stage. SRAM leaves and
+       their capture leaves keep 0.2 ns or less.
+     - ``clock_slew.tcl`` on the revision's final layout at every corner and
+       mode, and sign-off's setup on the SRAM read paths
+   * - PW-5
+     - Frame values under a gate below the back-end gate load at a swap that
+       comes while the back end is idle. If the back-end gate opened a cycle
+       late, the load would be lost while the child gate's own assertion
+       held.
+     - minor
+     - Each gated group's assertion, on the free clock, checks every enable
+       along its clock path whenever the group loads or clears.
+     - the assertions in every bench run, and the hand mutant
+       ``backend_late``, which both benches catch
+   * - PW-6
+     - Removing trim cells and shrinking leaves could spend most of the skew
+       and insertion headroom while every limit still passed.
+     - minor
+     - No constraint is loosened. Each figure of the revision stands beside
+       release 1.2's, and one that loses more than half of its headroom
+       (skew over 0.6 ns, insertion over 4.9 ns, a lane window or the SRAM
+       clock offset halved) has its reason in the record.
+     - the revision's sign-off record, before and after
