@@ -414,3 +414,106 @@ calls none of them, so its layouts do not move. The SDCs take the period from
   no RTL change. Its model takes the core period, and its cases are
   generated at 8.0 ns, with every reset edge off the benches' sample
   instants.
+
+Low-power revision
+------------------
+
+The power baseline (record R24) puts release 1.2's product at 186.3 mW on
+the workload, each partition at 38.6 mW on ``part_workload``. The clock tree
+and the flops' clock pins draw about 90% of it. Release 1.4 adds a low-power
+revision of release 1.2's product, ``pcc_part_lp`` and ``pcc_top_lp``, with
+release 1.2's function at 8.51 ns. It is built like the grade
+(``make GRADE=lp``): the lane mask's copy of the sources with the
+revision's own RTL patch ``low_power/rtl.patch``, and flow scripts of its own
+in ``flow/pcc_part_lp`` and ``flow/pcc_top_lp``. Outlines, macro places, pin
+order and supply grid are release 1.2's. The released RTL, scripts and
+layouts do not change. The goal is a ``power_mw`` of ``pcc_top_lp`` at least
+15% below R24's on the same case folders, with no constraint loosened.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``pcc_clock_gate`` whose test enable is ``test_enable``, so
+every gated flop shifts in ``shift``. A gate serves one group of registers
+that one enable loads. Its enable is high in every cycle in which a flop of
+the group can change, its load, its synchronous clear and ``in_reset``,
+since a flop behind a closed gate ignores a synchronous clear. Each enable
+is a decode of one to three gates from registers. The flops keep their own
+load conditions, so an enable that stays high changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - clock input
+     - registers
+     - flops a gate
+     - enable
+   * - 2, one a frame tag
+     - back-end gated clock
+     - frame totals, shots and configuration
+     - 261
+     - start of that tag, or reset
+   * - 2, one a frame tag
+     - back-end gated clock
+     - start logs and exhausted flags
+     - 128
+     - start log of that tag, or reset
+   * - 4, one an entry
+     - back-end gated clock
+     - result queue entry
+     - 115
+     - write to that entry, or reset
+   * - 16, one a bank and pixel
+     - engine gated clock
+     - photon total counter
+     - 24
+     - clear, add, or reset
+   * - 16, one a queue word
+     - free ``core_clk`` (top)
+     - result ring FIFO word
+     - 64
+     - write to that word
+
+The partition thus has 27 gates over 3,957 of its 4,195 flops, and the top
+16 over 1,024 of its 2,705. Below the 24-flop groups we draw no gate, since a
+gate and its leaf buffer cost about as much as the clock pins it stops.
+
+Each gated group has an assertion on the free clock, outside reset and test
+mode: whenever the group loads or clears, every enable on its clock path is
+high, the back-end or engine enable as well as its own. A failing assertion
+stops the bench run, so every bench run checks the enables' cover. The hand
+mutants in ``low_power/mutants`` delay or stop one enable of each group, and
+delay the back-end enable by a cycle. Both benches catch every one, with the
+assertions and, left out, by their own checks.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree is built level by level from the sinks up, in place of
+the stock builder. Leaves hold at most 8 sinks of one band between the
+macros, parents at most 8 children, and each gate stands in the place of a
+buffer level, so that every sink sees the same number of levels. The root
+stands amid its loads and the clock pin reaches it through a trunk. Cells
+then grow or shrink by one size where their sinks come late or early against
+their siblings'. The skew trim keeps its 0.45 ns window at slow and has little
+left to do. The SRAM rule of the grade holds: each macro's clock comes no
+later than its read capture flops, with the derate on their unshared path.
+
+Leaves take the smallest buffer whose slew stays within 80% of the 150 ps
+clock-pin limit at the tree stage, 0.18 ns at slow in the partition, where
+slow slews run about 1.5 times the typical ones, and 0.12 ns at slow at the
+top, whose leaves drive longer wires. Routed nets add load, and our clock
+slew check holds every clock pin to 150 ps at typical on the final layout.
+SRAM clocks and their capture flops keep 0.2 ns or less at slow.
+
+The top keeps release 1.2's structure of trunks, partition pins and delay
+chain. Its leaves are sized as above, its trunks stay ``sg13g2_buf_16``, and
+each ring word's gate, which the builder hangs as a sink, moves up a net in
+place of a buffer level while its flops come more than 0.1 ns after the
+ungated ones. A trim cell whose sinks end past the window steps to a faster
+cell.
+
+Each change was judged at the clock tree stage by ``make power-part`` and
+``make power-top`` on the workload (record R25 gives their calibration),
+and its figures are in the revision's record.
