@@ -615,6 +615,35 @@ views and the flow's own extraction:
 The lane capture flops meet their windows with at least 0.941 ns of setup and
 2.178 ns of hold slack, and spread by at most 0.019 ns in each lane.
 
+Low-power revision
+------------------
+
+Release 1.4 adds a low-power revision of release 1.2, ``pcc_top_lp`` with its
+partition ``pcc_part_lp``, at 117.5 MHz (8.51 ns). Its ports, registers,
+commands and records behave as release 1.2's, the lane mask included, and it
+has release 1.2's outline, pins, macro places and supply grid, so it drops
+into the same place of the chip floorplan. It differs inside by clock gates
+on the partition's load-enable banks and on the top's result ring words, and
+by its clock trees (Heliodor-PCC plan, section Low-power revision). Every
+section of these notes holds for it, with the figures of its record in place
+of release 1.2's.
+
+``make GRADE=lp views VIEW_BLOCK=pcc_part_lp`` and then ``make GRADE=lp
+views`` write its views to ``build/views/pcc_part_lp`` and
+``build/views/pcc_top_lp``, built and read back as the grade's are. The
+revision is named in every file as the grade is, with ``lp`` in place of
+``125``: Liberty libraries ``pcc_top_lp_MODE_CORNER`` and
+``pcc_part_lp_MODE_CORNER``, and cells, LEF macros, netlist modules, GDS top
+structures, SDC designs and SPEF designs ``pcc_top_lp`` and ``pcc_part_lp``.
+Its own layouts and sign-off configurations keep ``pcc_top`` and
+``pcc_part`` for the same reasons as the grade's.
+
+The partition's ``core_clk`` insertion is shorter than release 1.2's, since
+its tree has fewer levels and no trim chains, so its timing views carry
+smaller clock-to-output delays. A chip database must take the revision's
+views together, never one level from release 1.2 and the other from the
+revision.
+
 Sign-off
 --------
 
