@@ -4,3 +4,250 @@ source flow/grade/repair.tcl
 # SRAM CLOCKS
 set sram_read_pins {A_DOUT}
 source flow/grade/sram_clock.tcl
+
+# CLOCK TREE
+# The stock tree builder balances the gated branches against the free registers with chains of
+# delay buffers, and its branches cross the macro column, so the trim then delayed most leaves.
+# The revision builds its tree level by level from the sinks up instead. Leaves hold at most 8
+# sinks of one band between the macros, parents at most 8 children, and each clock gate stands in
+# the place of a buffer level, so that every sink sees the same number of levels. flow/cts.tcl
+# calls clock_tree_synthesis, which is therefore replaced here, and its options are not used.
+set tree_fanout 8
+set tree_branch_buffer sg13g2_buf_8
+set tree_trunk_buffer sg13g2_buf_16
+
+proc clock_tree_synthesis {args} {
+    set block [ord::get_db_block]
+    set ::tree_count 0
+    set ::tree_column_x [macro_column_x]
+    set ::tree_macro_tops [macro_tops]
+    set ::tree_sram_groups [sram_groups]
+    set port_net [[$block findBTerm $::clock_port] getNet]
+    lassign [tree_domain $port_net] tops level
+    lassign [port_center $::clock_port] x y
+    set root [tree_buffer $::tree_trunk_buffer clktree_root $x $y [lmap top $tops {lindex $top 0}]]
+    [$root findITerm A] connect $port_net
+    puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
+}
+
+# Returns {tops level}: the top nodes that net must drive, each {input_iterm x y}, and their level,
+# 1 for leaf buffers.
+proc tree_domain {net} {
+    set pending {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            lassign [tree_gate $inst] node level
+            dict lappend pending $level $node
+        } elseif {![dict exists $::tree_sram_captures [$inst getName]]} {
+            dict lappend pending 0 [list $iterm {*}[iterm_center $iterm]]
+        }
+    }
+    foreach group $::tree_sram_groups {
+        if {[lindex $group 1] eq [$net getName]} {
+            dict lappend pending 2 [sram_subtree {*}$group]
+        }
+    }
+    set level 0
+    set nodes {}
+    while {1} {
+        if {[dict exists $pending $level]} {
+            lappend nodes {*}[dict get $pending $level]
+            dict unset pending $level
+        }
+        if {[llength $nodes] <= $::tree_fanout && ![dict size $pending]} break
+        incr level
+        if {[llength $nodes]} {
+            set nodes [tree_level $nodes $level [clock_domain_name $net]]
+        }
+    }
+    return [list $nodes $level]
+}
+
+proc clock_domain_name {net} {
+    return [string map {\\ "" [ "" ] "" . _} [$net getName]]
+}
+
+# A gate drives a strong buffer beside it, which drives its branch's top level.
+proc tree_gate {gate} {
+    set out [[$gate findITerm GCLK] getNet]
+    lassign [tree_domain $out] tops level
+    lassign [tree_point $tops] x y
+    set head [tree_buffer $::tree_trunk_buffer clktree_head_[clock_domain_name $out] $x $y [lmap top $tops {lindex $top 0}]]
+    [$head findITerm A] connect $out
+    $gate setLocation {*}[$head getLocation]
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    return [list [list $clock_pin $x $y] [expr {$level + 2}]]
+}
+
+# One level of buffers over nodes, at most tree_fanout nodes to a buffer. Leaves keep to one band.
+proc tree_level {nodes level name} {
+    set groups {}
+    if {$level == 1} {
+        set bands {}
+        foreach node $nodes {
+            dict lappend bands [macro_band {*}[lrange $node 1 2] $::tree_macro_tops $::tree_column_x] $node
+        }
+        dict for {band members} $bands {
+            lappend groups {*}[bisect $members [expr {([llength $members] + $::tree_fanout - 1) / $::tree_fanout}]]
+        }
+    } else {
+        set groups [bisect $nodes [expr {([llength $nodes] + $::tree_fanout - 1) / $::tree_fanout}]]
+    }
+    set parents {}
+    foreach group $groups {
+        lassign [tree_point $group] x y
+        set inst [tree_buffer $::tree_branch_buffer clktree_${name}_${level}_[llength $parents] $x $y [lmap node $group {lindex $node 0}]]
+        lappend parents [list [$inst findITerm A] $x $y]
+    }
+    return $parents
+}
+
+# Nodes cut into parts of nearly equal size, each time across the longer side of their box.
+proc bisect {nodes parts} {
+    if {$parts <= 1} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set nodes [lsort -real -index [expr {$wide ? 1 : 2}] $nodes]
+    set first [expr {$parts / 2}]
+    set count [llength $nodes]
+    set cut [expr {round(double($count) * $first / $parts)}]
+    set cut [expr {min(max($cut, $count - $::tree_fanout * ($parts - $first)), $::tree_fanout * $first)}]
+    return [concat [bisect [lrange $nodes 0 $cut-1] $first] [bisect [lrange $nodes $cut end] [expr {$parts - $first}]]]
+}
+
+# Centroid of the nodes. A buffer whose loads lie in more than one band west of the logic column
+# goes to the column's edge, where its net can reach every band around the macros.
+proc tree_point {nodes} {
+    set x 0
+    set y 0
+    set bands {}
+    foreach node $nodes {
+        lassign $node - node_x node_y
+        set x [expr {$x + $node_x}]
+        set y [expr {$y + $node_y}]
+        dict set bands [macro_band $node_x $node_y $::tree_macro_tops $::tree_column_x] 1
+    }
+    set x [expr {$x / [llength $nodes]}]
+    set y [expr {$y / [llength $nodes]}]
+    if {([dict size $bands] > 1 || [inside_macro $x $y]) && $x < $::tree_column_x} {
+        set x $::tree_column_x
+    }
+    return [list $x $y]
+}
+
+proc tree_buffer {master name x y loads} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$inst findITerm X] connect $out
+    foreach load $loads {
+        if {[$load getNet] ne "NULL"} {
+            $load disconnect
+        }
+        $load connect $out
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr ::tree_count
+    return $inst
+}
+
+# MACRO GEOMETRY
+proc macro_boxes {} {
+    set boxes {}
+    set halo [expr {round($::macro_halo_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    return $boxes
+}
+
+proc macro_column_x {} {
+    return [tcl::mathfunc::max {*}[lmap box [macro_boxes] {lindex $box 2}]]
+}
+
+proc macro_tops {} {
+    set halo [expr {round($::macro_halo_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [lsort -integer [lmap box [macro_boxes] {expr {[lindex $box 3] - $halo}}]]
+}
+
+proc inside_macro {x y} {
+    foreach box [macro_boxes] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc port_center {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+
+# SRAM SUBTREES
+# Each macro keeps the subtree of flow/grade/sram_clock.tcl: its read capture flops on leaves of
+# one parent, eight to a leaf, and its clock pins on a leaf of their own, the strongest buffer with
+# the lightest load. The parent stands at the level of the other leaves' parents.
+proc sram_groups {} {
+    set groups {}
+    set ::tree_sram_captures {}
+    set index 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram} continue
+        set captures [lsort -command compare_x [read_capture_flops $inst]]
+        set nets [lsort -unique [lmap flop $captures {[[$flop findITerm CLK] getNet] getName}]]
+        if {[llength $nets] != 1} {
+            error "sram_groups: the read capture flops of [$inst getName] are on [llength $nets] clock nets"
+        }
+        if {[llength $captures] > $::tree_fanout * ($::tree_fanout - 1)} {
+            error "sram_groups: [$inst getName] has [llength $captures] read capture flops, more than one parent takes"
+        }
+        foreach flop $captures {
+            dict set ::tree_sram_captures [$flop getName] 1
+        }
+        lappend groups [list $inst [lindex $nets 0] $captures [incr index]]
+    }
+    return $groups
+}
+
+proc sram_subtree {inst net captures index} {
+    set prefix sram_tree_$index
+    set loads {}
+    for {set first 0} {$first < [llength $captures]} {incr first $::sram_leaf_fanout} {
+        set group [lrange $captures $first [expr {$first + $::sram_leaf_fanout - 1}]]
+        set pins [lmap flop $group {$flop findITerm CLK}]
+        set leaf [tree_buffer $::sram_capture_buffer ${prefix}_leaf_[llength $loads] {*}[centroid $group] $pins]
+        lappend loads [$leaf findITerm A]
+    }
+    set pins [lmap pin $::sram_clock_pins {$inst findITerm $pin}]
+    set macro [tree_buffer $::sram_macro_buffer ${prefix}_macro {*}[iterm_center [lindex $pins 0]] $pins]
+    lappend loads [$macro findITerm A]
+    lassign [centroid $captures] x y
+    set parent [tree_buffer $::sram_branch_buffer ${prefix}_parent $x $y $loads]
+    return [list [$parent findITerm A] $x $y]
+}
+
+# The tree above takes the macros' clock pins onto their leaves, so this only checks them.
+proc hang_sram_clocks {detached} {
+    foreach {iterm net} $detached {
+        set leaf [$iterm getNet]
+        if {$leaf eq "NULL" || ![string match sram_tree_*_macro_net [$leaf getName]]} {
+            error "hang_sram_clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a macro leaf"
+        }
+    }
+    puts "SRAM_CLOCK [expr {[llength $detached] / 2}] macro clock pins on their macro leaves"
+}
