@@ -16,9 +16,16 @@ set tree_fanout 8
 set tree_branch_buffer sg13g2_buf_8
 set tree_trunk_buffer sg13g2_buf_16
 
+# Routed clock nets carry more load than the tree stage estimates, so each leaf gets the smallest
+# buffer whose slew at its sinks stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
+# slow for these buffers. That also keeps macro and capture leaves within 0.2 ns at slow.
+set tree_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaf_slew 0.18
+
 proc clock_tree_synthesis {args} {
     set block [ord::get_db_block]
     set ::tree_count 0
+    set ::tree_leaves {}
     set ::tree_column_x [macro_column_x]
     set ::tree_macro_tops [macro_tops]
     set ::tree_sram_groups [sram_groups]
@@ -28,6 +35,8 @@ proc clock_tree_synthesis {args} {
     set root [tree_buffer $::tree_trunk_buffer clktree_root $x $y [lmap top $tops {lindex $top 0}]]
     [$root findITerm A] connect $port_net
     puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
+    set_propagated_clock [all_clocks]
+    size_leaves
 }
 
 # Returns {tops level}: the top nodes that net must drive, each {input_iterm x y}, and their level,
@@ -100,9 +109,44 @@ proc tree_level {nodes level name} {
     foreach group $groups {
         lassign [tree_point $group] x y
         set inst [tree_buffer $::tree_branch_buffer clktree_${name}_${level}_[llength $parents] $x $y [lmap node $group {lindex $node 0}]]
+        if {$level == 1} {
+            lappend ::tree_leaves $inst
+        }
         lappend parents [list [$inst findITerm A] $x $y]
     }
     return $parents
+}
+
+# LEAF SIZES
+# All leaves take each size in turn, smallest first, and keep the first whose slew passes.
+proc size_leaves {} {
+    set pending $::tree_leaves
+    set counts {}
+    foreach master $::tree_leaf_buffers {
+        foreach leaf $pending {
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -placement
+        set over {}
+        foreach leaf $pending {
+            if {[leaf_slew $leaf] > $::tree_leaf_slew} {
+                lappend over $leaf
+            }
+        }
+        dict set counts $master [expr {[llength $pending] - [llength $over]}]
+        set pending $over
+    }
+    puts "CLOCK_TREE leaf sizes $counts, [llength $pending] over [format %.2f $::tree_leaf_slew] ns at slow"
+}
+
+proc leaf_slew {leaf} {
+    set slew 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
 }
 
 # Nodes cut into parts of nearly equal size, each time across the longer side of their box.
@@ -231,6 +275,7 @@ proc sram_subtree {inst net captures index} {
         set group [lrange $captures $first [expr {$first + $::sram_leaf_fanout - 1}]]
         set pins [lmap flop $group {$flop findITerm CLK}]
         set leaf [tree_buffer $::sram_capture_buffer ${prefix}_leaf_[llength $loads] {*}[centroid $group] $pins]
+        lappend ::tree_leaves $leaf
         lappend loads [$leaf findITerm A]
     }
     set pins [lmap pin $::sram_clock_pins {$inst findITerm $pin}]
