@@ -37,6 +37,7 @@ proc clock_tree_synthesis {args} {
     puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
     set_propagated_clock [all_clocks]
     size_leaves
+    balance_tree $port_net
 }
 
 # Returns {tops level}: the top nodes that net must drive, each {input_iterm x y}, and their level,
@@ -120,6 +121,7 @@ proc tree_level {nodes level name} {
 # LEAF SIZES
 # All leaves take each size in turn, smallest first, and keep the first whose slew passes.
 proc size_leaves {} {
+    set ::tree_floors {}
     set pending $::tree_leaves
     set counts {}
     foreach master $::tree_leaf_buffers {
@@ -134,6 +136,9 @@ proc size_leaves {} {
             }
         }
         dict set counts $master [expr {[llength $pending] - [llength $over]}]
+        foreach leaf $pending {
+            dict set ::tree_floors $leaf [lsearch -exact $::tree_sizes $master]
+        }
         set pending $over
     }
     puts "CLOCK_TREE leaf sizes $counts, [llength $pending] over [format %.2f $::tree_leaf_slew] ns at slow"
@@ -201,6 +206,100 @@ proc tree_buffer {master name x y loads} {
     $inst setPlacementStatus PLACED
     incr ::tree_count
     return $inst
+}
+
+# BALANCE
+# Sibling subtrees should arrive together. In rounds, each cell whose sinks arrive later on average
+# than its siblings' by more than tree_balance_step grows by one size, and each earlier one shrinks,
+# or for a gate the buffer that it drives. A change that leaves a cell further from its siblings is
+# undone and not tried again. Leaves shrink no further than their slew allows, and the SRAM
+# subtrees below their parents keep their sizes.
+set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_balance_rounds 6
+set tree_balance_step 0.02
+
+proc balance_tree {net} {
+    set changed {}
+    set frozen {}
+    for {set round 1} {$round <= $::tree_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set ::tree_deviations {}
+        subtree_arrival $net
+        set undone 0
+        dict for {cell change} $changed {
+            lassign $change master deviation
+            if {abs([dict get $::tree_deviations $cell]) > abs($deviation)} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                dict set frozen $cell 1
+                incr undone
+            }
+        }
+        set changed {}
+        dict for {cell deviation} $::tree_deviations {
+            if {[dict exists $frozen $cell] || abs($deviation) <= $::tree_balance_step} continue
+            set master [[$cell getMaster] getName]
+            set index [expr {[lsearch -exact $::tree_sizes $master] + ($deviation > 0 ? 1 : -1)}]
+            if {$index < [tree_size_floor $cell] || $index >= [llength $::tree_sizes]} continue
+            $cell swapMaster [[ord::get_db] findMaster [lindex $::tree_sizes $index]]
+            dict set changed $cell [list $master $deviation]
+        }
+        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone" $round [dict size $changed] $undone]
+        if {![dict size $changed]} break
+    }
+}
+
+# Returns {sum count} of the sinks' late arrivals below net, and records in tree_deviations how
+# far each child's mean lies from the mean of its siblings.
+proc subtree_arrival {net} {
+    set sum 0.0
+    set count 0
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set out [tree_output $iterm]
+        if {$out eq "NULL"} {
+            set arrival [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+            continue
+        }
+        lassign [subtree_arrival $out] child_sum child_count
+        if {!$child_count} continue
+        set sum [expr {$sum + $child_sum}]
+        incr count $child_count
+        set cell [tunable_cell [$iterm getInst] $out]
+        if {$cell ne ""} {
+            lappend children [list $cell [expr {$child_sum / $child_count}]]
+        }
+    }
+    if {[llength $children] > 1} {
+        set mean [expr {[tcl::mathop::+ {*}[lmap child $children {lindex $child 1}]] / [llength $children]}]
+        foreach child $children {
+            dict set ::tree_deviations [lindex $child 0] [expr {[lindex $child 1] - $mean}]
+        }
+    }
+    return [list $sum $count]
+}
+
+proc tunable_cell {inst out} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+        set loads [lmap iterm [$out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+        return [expr {[llength $loads] == 1 ? [tunable_cell [lindex $loads 0] NULL] : ""}]
+    }
+    if {[lsearch -exact $::tree_sizes $master] < 0 || [regexp {^sram_tree_\d+_(leaf|macro)} [$inst getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+proc tree_size_floor {cell} {
+    if {[dict exists $::tree_floors $cell]} {
+        return [dict get $::tree_floors $cell]
+    }
+    return 0
 }
 
 # MACRO GEOMETRY
