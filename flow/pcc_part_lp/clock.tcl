@@ -32,22 +32,23 @@ proc clock_tree_synthesis {args} {
     set port_net [[$block findBTerm $::clock_port] getNet]
     lassign [tree_domain $port_net] tops level
     lassign [port_center $::clock_port] x y
-    set root [tree_buffer $::tree_trunk_buffer clktree_root $x $y [lmap top $tops {lindex $top 0}]]
+    set root [tree_buffer $::tree_trunk_buffer clktree_root $x $y [node_inputs $tops]]
     [$root findITerm A] connect $port_net
     puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
     set_propagated_clock [all_clocks]
     size_leaves
     balance_tree $port_net
+    check_sram_clocks
 }
 
-# Returns {tops level}: the top nodes that net must drive, each {input_iterm x y}, and their level,
-# 1 for leaf buffers.
+# Returns {tops level}: the nodes that net must drive and their level, 1 for leaf buffers. A node
+# is {inputs x y}, where inputs holds one or two input pins that go onto the same net.
 proc tree_domain {net} {
     set pending {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        if {[is_gate $inst]} {
             lassign [tree_gate $inst] node level
             dict lappend pending $level $node
         } elseif {![dict exists $::tree_sram_captures [$inst getName]]} {
@@ -66,7 +67,7 @@ proc tree_domain {net} {
             lappend nodes {*}[dict get $pending $level]
             dict unset pending $level
         }
-        if {[llength $nodes] <= $::tree_fanout && ![dict size $pending]} break
+        if {[node_weight $nodes] <= $::tree_fanout && ![dict size $pending]} break
         incr level
         if {[llength $nodes]} {
             set nodes [tree_level $nodes $level [clock_domain_name $net]]
@@ -84,7 +85,7 @@ proc tree_gate {gate} {
     set out [[$gate findITerm GCLK] getNet]
     lassign [tree_domain $out] tops level
     lassign [tree_point $tops] x y
-    set head [tree_buffer $::tree_trunk_buffer clktree_head_[clock_domain_name $out] $x $y [lmap top $tops {lindex $top 0}]]
+    set head [tree_buffer $::tree_trunk_buffer clktree_head_[clock_domain_name $out] $x $y [node_inputs $tops]]
     [$head findITerm A] connect $out
     $gate setLocation {*}[$head getLocation]
     $gate setPlacementStatus PLACED
@@ -92,30 +93,52 @@ proc tree_gate {gate} {
     return [list [list $clock_pin $x $y] [expr {$level + 2}]]
 }
 
-# One level of buffers over nodes, at most tree_fanout nodes to a buffer. Leaves keep to one band.
+# One level of buffers over nodes, at most tree_fanout nodes to a buffer.
 proc tree_level {nodes level name} {
-    set groups {}
     if {$level == 1} {
-        set bands {}
-        foreach node $nodes {
-            dict lappend bands [macro_band {*}[lrange $node 1 2] $::tree_macro_tops $::tree_column_x] $node
-        }
-        dict for {band members} $bands {
-            lappend groups {*}[bisect $members [expr {([llength $members] + $::tree_fanout - 1) / $::tree_fanout}]]
-        }
+        set groups [leaf_groups $nodes]
     } else {
-        set groups [bisect $nodes [expr {([llength $nodes] + $::tree_fanout - 1) / $::tree_fanout}]]
+        set groups [bisect $nodes [node_parts $nodes]]
     }
     set parents {}
     foreach group $groups {
         lassign [tree_point $group] x y
-        set inst [tree_buffer $::tree_branch_buffer clktree_${name}_${level}_[llength $parents] $x $y [lmap node $group {lindex $node 0}]]
+        set inst [tree_buffer $::tree_branch_buffer clktree_${name}_${level}_[llength $parents] $x $y [node_inputs $group]]
         if {$level == 1} {
             lappend ::tree_leaves $inst
         }
         lappend parents [list [$inst findITerm A] $x $y]
     }
     return $parents
+}
+
+# Leaves hold sinks of one band, and the widest leaf is cut in two while it spans more than
+# tree_leaf_span_um, half its box's perimeter, and there may be more leaves than most.
+set tree_leaf_span_um 150.0
+
+proc leaf_groups {nodes {most 0}} {
+    set bands {}
+    foreach node $nodes {
+        dict lappend bands [macro_band {*}[lrange $node 1 2] $::tree_macro_tops $::tree_column_x] $node
+    }
+    set groups {}
+    dict for {band members} $bands {
+        lappend groups {*}[bisect $members [node_parts $members]]
+    }
+    set span [expr {$::tree_leaf_span_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    while {!$most || [llength $groups] < $most} {
+        set spans [lmap group $groups {node_span $group}]
+        set widest [lsearch -exact $spans [tcl::mathfunc::max {*}$spans]]
+        if {[lindex $spans $widest] <= $span} break
+        set groups [lreplace $groups $widest $widest {*}[bisect [lindex $groups $widest] 2]]
+    }
+    return $groups
+}
+
+proc node_span {nodes} {
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # LEAF SIZES
@@ -131,7 +154,7 @@ proc size_leaves {} {
         estimate_parasitics -placement
         set over {}
         foreach leaf $pending {
-            if {[leaf_slew $leaf] > $::tree_leaf_slew} {
+            if {[load_slew $leaf] > $::tree_leaf_slew} {
                 lappend over $leaf
             }
         }
@@ -144,9 +167,9 @@ proc size_leaves {} {
     puts "CLOCK_TREE leaf sizes $counts, [llength $pending] over [format %.2f $::tree_leaf_slew] ns at slow"
 }
 
-proc leaf_slew {leaf} {
+proc load_slew {cell} {
     set slew 0.0
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [expr {max($slew, [get_property $pin slew_max])}]
@@ -154,7 +177,7 @@ proc leaf_slew {leaf} {
     return $slew
 }
 
-# Nodes cut into parts of nearly equal size, each time across the longer side of their box.
+# Nodes cut into parts of nearly equal weight, each time across the longer side of their box.
 proc bisect {nodes parts} {
     if {$parts <= 1} {
         return [list $nodes]
@@ -164,10 +187,31 @@ proc bisect {nodes parts} {
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set nodes [lsort -real -index [expr {$wide ? 1 : 2}] $nodes]
     set first [expr {$parts / 2}]
-    set count [llength $nodes]
-    set cut [expr {round(double($count) * $first / $parts)}]
-    set cut [expr {min(max($cut, $count - $::tree_fanout * ($parts - $first)), $::tree_fanout * $first)}]
+    set total [node_weight $nodes]
+    set least [expr {$total - $::tree_fanout * ($parts - $first)}]
+    set most [expr {$::tree_fanout * $first}]
+    set target [expr {min(max(round(double($total) * $first / $parts), $least), $most)}]
+    set cut 0
+    set weight 0
+    foreach node $nodes {
+        set next [expr {$weight + [llength [lindex $node 0]]}]
+        if {$next > $target && ($weight >= $least || $next > $most)} break
+        set weight $next
+        incr cut
+    }
     return [concat [bisect [lrange $nodes 0 $cut-1] $first] [bisect [lrange $nodes $cut end] [expr {$parts - $first}]]]
+}
+
+proc node_inputs {nodes} {
+    return [concat {*}[lmap node $nodes {lindex $node 0}]]
+}
+
+proc node_weight {nodes} {
+    return [llength [node_inputs $nodes]]
+}
+
+proc node_parts {nodes} {
+    return [expr {([node_weight $nodes] + $::tree_fanout - 1) / $::tree_fanout}]
 }
 
 # Centroid of the nodes. A buffer whose loads lie in more than one band west of the logic column
@@ -191,6 +235,9 @@ proc tree_point {nodes} {
 }
 
 proc tree_buffer {master name x y loads} {
+    if {[llength $loads] > $::tree_fanout} {
+        error "tree_buffer: $name would drive [llength $loads] pins"
+    }
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set out [odb::dbNet_create $block ${name}_net]
@@ -211,12 +258,14 @@ proc tree_buffer {master name x y loads} {
 # BALANCE
 # Sibling subtrees should arrive together. In rounds, each cell whose sinks arrive later on average
 # than its siblings' by more than tree_balance_step grows by one size, and each earlier one shrinks,
-# or for a gate the buffer that it drives. A change that leaves a cell further from its siblings is
-# undone and not tried again. Leaves shrink no further than their slew allows, and the SRAM
-# subtrees below their parents keep their sizes.
+# or for a gate the buffer that it drives. A change that leaves a cell further from its siblings, or
+# its loads with more slew than tree_branch_slew at slow, is undone and not tried again. Leaves
+# shrink no further than their slew allows, and the SRAM subtrees below their parents keep their
+# sizes.
 set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_balance_rounds 6
+set tree_balance_rounds 8
 set tree_balance_step 0.02
+set tree_branch_slew 0.35
 
 proc balance_tree {net} {
     set changed {}
@@ -228,7 +277,8 @@ proc balance_tree {net} {
         set undone 0
         dict for {cell change} $changed {
             lassign $change master deviation
-            if {abs([dict get $::tree_deviations $cell]) > abs($deviation)} {
+            set limit [expr {[lsearch -exact $::tree_leaves $cell] < 0 ? $::tree_branch_slew : $::tree_leaf_slew}]
+            if {abs([dict get $::tree_deviations $cell]) > abs($deviation) || [load_slew $cell] > $limit} {
                 $cell swapMaster [[ord::get_db] findMaster $master]
                 dict set frozen $cell 1
                 incr undone
@@ -283,13 +333,17 @@ proc subtree_arrival {net} {
     return [list $sum $count]
 }
 
+proc is_gate {inst} {
+    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
 proc tunable_cell {inst out} {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
+    if {[is_gate $inst]} {
         set loads [lmap iterm [$out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
         return [expr {[llength $loads] == 1 ? [tunable_cell [lindex $loads 0] NULL] : ""}]
     }
-    if {[lsearch -exact $::tree_sizes $master] < 0 || [regexp {^sram_tree_\d+_(leaf|macro)} [$inst getName]]} {
+    if {[lsearch -exact $::tree_sizes $master] < 0 || [regexp {^sram_tree_.*(leaf|reach)} [$inst getName]]} {
         return ""
     }
     return $inst
@@ -343,21 +397,21 @@ proc port_center {name} {
 
 # SRAM SUBTREES
 # Each macro keeps the subtree of flow/grade/sram_clock.tcl: its read capture flops on leaves of
-# one parent, eight to a leaf, and its clock pins on a leaf of their own, the strongest buffer with
-# the lightest load. The parent stands at the level of the other leaves' parents.
+# one parent, and its clock pins on a leaf of their own, the strongest buffer with the lightest
+# load. The parent stands at the level of the other leaves' parents. Capture flops that the placer
+# put outside the band of the macro's clock pins get leaves beside them, behind a buffer beside the
+# parent that hangs from the parent's net, since a wire from the parent itself would load and delay
+# its other leaves. Their clock path then leaves the macro's at the same point and comes later.
 proc sram_groups {} {
     set groups {}
     set ::tree_sram_captures {}
     set index 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::sram} continue
-        set captures [lsort -command compare_x [read_capture_flops $inst]]
+        set captures [read_capture_flops $inst]
         set nets [lsort -unique [lmap flop $captures {[[$flop findITerm CLK] getNet] getName}]]
         if {[llength $nets] != 1} {
             error "sram_groups: the read capture flops of [$inst getName] are on [llength $nets] clock nets"
-        }
-        if {[llength $captures] > $::tree_fanout * ($::tree_fanout - 1)} {
-            error "sram_groups: [$inst getName] has [llength $captures] read capture flops, more than one parent takes"
         }
         foreach flop $captures {
             dict set ::tree_sram_captures [$flop getName] 1
@@ -369,27 +423,135 @@ proc sram_groups {} {
 
 proc sram_subtree {inst net captures index} {
     set prefix sram_tree_$index
-    set loads {}
-    for {set first 0} {$first < [llength $captures]} {incr first $::sram_leaf_fanout} {
-        set group [lrange $captures $first [expr {$first + $::sram_leaf_fanout - 1}]]
-        set pins [lmap flop $group {$flop findITerm CLK}]
-        set leaf [tree_buffer $::sram_capture_buffer ${prefix}_leaf_[llength $loads] {*}[centroid $group] $pins]
-        lappend ::tree_leaves $leaf
-        lappend loads [$leaf findITerm A]
-    }
     set pins [lmap pin $::sram_clock_pins {$inst findITerm $pin}]
-    set macro [tree_buffer $::sram_macro_buffer ${prefix}_macro {*}[iterm_center [lindex $pins 0]] $pins]
-    lappend loads [$macro findITerm A]
-    lassign [centroid $captures] x y
-    set parent [tree_buffer $::sram_branch_buffer ${prefix}_parent $x $y $loads]
-    return [list [$parent findITerm A] $x $y]
+    lassign [iterm_center [lindex $pins 0]] x y
+    set macro [tree_buffer $::sram_macro_buffer ${prefix}_macro_leaf $x $y $pins]
+    set band [macro_band $x $y $::tree_macro_tops $::tree_column_x]
+    set near {}
+    set far {}
+    foreach flop $captures {
+        set pin [$flop findITerm CLK]
+        lassign [iterm_center $pin] x y
+        if {[macro_band $x $y $::tree_macro_tops $::tree_column_x] eq $band} {
+            lappend near [list $pin $x $y]
+        } else {
+            lappend far [list $pin $x $y]
+        }
+    }
+    set near [sram_leaves $near [node_parts $near] ${prefix}_leaf]
+    lappend near [list [$macro findITerm A] {*}[iterm_center [lindex $pins 0]]]
+    lassign [tree_point $near] x y
+    set parent [tree_buffer $::sram_branch_buffer ${prefix}_parent $x $y [node_inputs $near]]
+    set inputs [$parent findITerm A]
+    if {[llength $far]} {
+        set far [sram_leaves $far $::tree_fanout ${prefix}_far_leaf]
+        set reach [tree_buffer $::sram_branch_buffer ${prefix}_reach $x $y [node_inputs $far]]
+        lappend inputs [$reach findITerm A]
+    }
+    return [list $inputs $x $y]
+}
+
+proc sram_leaves {nodes most prefix} {
+    set groups [leaf_groups $nodes $most]
+    if {[llength $groups] > $::tree_fanout - 1} {
+        error "sram_leaves: $prefix needs [llength $groups] leaves"
+    }
+    set leaves {}
+    foreach group $groups {
+        lassign [tree_point $group] x y
+        set leaf [tree_buffer $::sram_capture_buffer ${prefix}_[llength $leaves] $x $y [node_inputs $group]]
+        lappend ::tree_leaves $leaf
+        lappend leaves [list [$leaf findITerm A] $x $y]
+    }
+    return $leaves
+}
+
+# Each macro's clock pins must come no later than any of its read capture flops' at each corner,
+# with the late derate on the macro's own part of the path, the early one on the flop's, and their
+# common part credited as the timer's pessimism removal does.
+proc check_sram_clocks {} {
+    sta::worst_slack -max
+    foreach group $::tree_sram_groups {
+        lassign $group inst net captures
+        foreach corner $::corners {
+            set worst ""
+            foreach pin $::sram_clock_pins {
+                set macro_pin [$inst findITerm $pin]
+                foreach flop $captures {
+                    set flop_pin [$flop findITerm CLK]
+                    set common [common_clock_driver $macro_pin $flop_pin]
+                    set credit [expr {[iterm_arrival $common $corner max] - [iterm_arrival $common $corner min]}]
+                    set offset [expr {[iterm_arrival $macro_pin $corner max] - [iterm_arrival $flop_pin $corner min] - $credit}]
+                    if {$worst eq "" || $offset > $worst} {
+                        set worst $offset
+                        set latest [$flop getName]
+                    }
+                }
+            }
+            puts [format "SRAM_CLOCK %s at %s %.3f ns after %s" [$inst getName] $corner $worst $latest]
+            if {$worst > 0} {
+                error "check_sram_clocks: [$inst getName] clocks after its read capture flop $latest at $corner"
+            }
+        }
+    }
+}
+
+proc iterm_arrival {iterm corner side} {
+    return [clock_pin_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner $side]
+}
+
+# The output pin of the last tree cell that both clock pins' paths pass.
+proc common_clock_driver {first second} {
+    set drivers [clock_drivers $second]
+    foreach driver [clock_drivers $first] {
+        if {[lsearch -exact $drivers $driver] >= 0} {
+            return $driver
+        }
+    }
+    error "common_clock_driver: [[$first getInst] getName] and [[$second getInst] getName] share no clock driver"
+}
+
+proc clock_drivers {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} break
+        lappend drivers $driver
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return $drivers
+}
+
+# The report proc of flow/pcc_part/clock.tcl, which gives the late arrival alone, with the early one
+# as well: the clock's rising arrival at a pin in ns, or empty for an unclocked pin.
+proc clock_pin_arrival {pin corner {side max}} {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    set arrival ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "^\\S+ $corner " [$path tag]]} continue
+        set arrival [expr {[$path arrival] * 1e9}]
+    }
+    $paths finish
+    return $arrival
 }
 
 # The tree above takes the macros' clock pins onto their leaves, so this only checks them.
 proc hang_sram_clocks {detached} {
     foreach {iterm net} $detached {
         set leaf [$iterm getNet]
-        if {$leaf eq "NULL" || ![string match sram_tree_*_macro_net [$leaf getName]]} {
+        if {$leaf eq "NULL" || ![string match sram_tree_*_macro_leaf_net [$leaf getName]]} {
             error "hang_sram_clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a macro leaf"
         }
     }
