@@ -15,6 +15,7 @@ source flow/grade/sram_clock.tcl
 set tree_fanout 8
 set tree_branch_buffer sg13g2_buf_8
 set tree_trunk_buffer sg13g2_buf_16
+set tree_segment_um 500.0
 
 # Routed clock nets carry more load than the tree stage estimates, so each leaf gets the smallest
 # buffer whose slew at its sinks stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
@@ -31,14 +32,39 @@ proc clock_tree_synthesis {args} {
     set ::tree_sram_groups [sram_groups]
     set port_net [[$block findBTerm $::clock_port] getNet]
     lassign [tree_domain $port_net] tops level
-    lassign [port_center $::clock_port] x y
+    lassign [tree_point $tops] x y
     set root [tree_buffer $::tree_trunk_buffer clktree_root $x $y [node_inputs $tops]]
-    [$root findITerm A] connect $port_net
+    [trunk $root] connect $port_net
     puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
     set_propagated_clock [all_clocks]
     size_leaves
     balance_tree $port_net
     check_sram_clocks
+}
+
+# TRUNK
+# The root stands amid its loads, and the clock pin reaches it through buffers on a path east along
+# the pin's edge and then north or south, at most tree_segment_um apart, the first beside the pin.
+# Returns the first buffer's input.
+proc trunk {root} {
+    lassign [port_center $::clock_port] x0 y0
+    lassign [$root getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set segments [expr {int(ceil($length / ($::tree_segment_um * [[ord::get_db_block] getDbUnitsPerMicron])))}]
+    set input [$root findITerm A]
+    for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+        set along [expr {double($length) * $index / $segments}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+        }
+        set buffer [tree_buffer $::tree_trunk_buffer clktree_trunk_$index $x $y [list $input]]
+        set input [$buffer findITerm A]
+    }
+    return $input
 }
 
 # Returns {tops level}: the nodes that net must drive and their level, 1 for leaf buffers. A node
@@ -261,11 +287,13 @@ proc tree_buffer {master name x y loads} {
 # or for a gate the buffer that it drives. A change that leaves a cell further from its siblings, or
 # its loads with more slew than tree_branch_slew at slow, is undone and not tried again. Leaves
 # shrink no further than their slew allows, and the SRAM subtrees below their parents keep their
-# sizes.
+# sizes. A gate whose branch stays later than tree_promote_step with the largest buffer moves up to
+# the net above its parent, where there is room.
 set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance_rounds 8
 set tree_balance_step 0.02
 set tree_branch_slew 0.35
+set tree_promote_step 0.1
 
 proc balance_tree {net} {
     set changed {}
@@ -273,6 +301,7 @@ proc balance_tree {net} {
     for {set round 1} {$round <= $::tree_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set ::tree_deviations {}
+        set ::tree_inputs {}
         subtree_arrival $net
         set undone 0
         dict for {cell change} $changed {
@@ -285,16 +314,20 @@ proc balance_tree {net} {
             }
         }
         set changed {}
+        set promoted 0
         dict for {cell deviation} $::tree_deviations {
             if {[dict exists $frozen $cell] || abs($deviation) <= $::tree_balance_step} continue
             set master [[$cell getMaster] getName]
             set index [expr {[lsearch -exact $::tree_sizes $master] + ($deviation > 0 ? 1 : -1)}]
+            if {$index >= [llength $::tree_sizes] && $deviation > $::tree_promote_step && [is_gate [[dict get $::tree_inputs $cell] getInst]]} {
+                incr promoted [promote $cell]
+            }
             if {$index < [tree_size_floor $cell] || $index >= [llength $::tree_sizes]} continue
             $cell swapMaster [[ord::get_db] findMaster [lindex $::tree_sizes $index]]
             dict set changed $cell [list $master $deviation]
         }
-        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone" $round [dict size $changed] $undone]
-        if {![dict size $changed]} break
+        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone, %d moved up" $round [dict size $changed] $undone $promoted]
+        if {![dict size $changed] && !$promoted} break
     }
 }
 
@@ -322,6 +355,7 @@ proc subtree_arrival {net} {
         set cell [tunable_cell [$iterm getInst] $out]
         if {$cell ne ""} {
             lappend children [list $cell [expr {$child_sum / $child_count}]]
+            dict set ::tree_inputs $cell $iterm
         }
     }
     if {[llength $children] > 1} {
@@ -331,6 +365,27 @@ proc subtree_arrival {net} {
         }
     }
     return [list $sum $count]
+}
+
+# The gate that drives cell moves onto the net above its parent's.
+proc promote {cell} {
+    set input [dict get $::tree_inputs $cell]
+    set parent ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        return 0
+    }
+    set above [[$parent findITerm A] getNet]
+    if {[llength [$above getITerms]] > $::tree_fanout} {
+        return 0
+    }
+    $input disconnect
+    $input connect $above
+    return 1
 }
 
 proc is_gate {inst} {
