@@ -106,7 +106,8 @@ proc clock_domain_name {net} {
     return [string map {\\ "" [ "" ] "" . _} [$net getName]]
 }
 
-# A gate drives a strong buffer beside it, which drives its branch's top level.
+# A gate takes the place of a buffer level. Since sg13g2_slgcp_1 is the only size, it drives a
+# strong buffer beside it, which drives the branch's top level.
 proc tree_gate {gate} {
     set out [[$gate findITerm GCLK] getNet]
     lassign [tree_domain $out] tops level
@@ -115,8 +116,7 @@ proc tree_gate {gate} {
     [$head findITerm A] connect $out
     $gate setLocation {*}[$head getLocation]
     $gate setPlacementStatus PLACED
-    set clock_pin [$gate findITerm CLK]
-    return [list [list $clock_pin $x $y] [expr {$level + 2}]]
+    return [list [list [$gate findITerm CLK] $x $y] [expr {$level + 2}]]
 }
 
 # One level of buffers over nodes, at most tree_fanout nodes to a buffer.
@@ -287,17 +287,19 @@ proc tree_buffer {master name x y loads} {
 # or for a gate the buffer that it drives. A change that leaves a cell further from its siblings, or
 # its loads with more slew than tree_branch_slew at slow, is undone and not tried again. Leaves
 # shrink no further than their slew allows, and the SRAM subtrees below their parents keep their
-# sizes. A gate whose branch stays later than tree_promote_step with the largest buffer moves up to
-# the net above its parent, where there is room.
+# sizes. Once the sizes settle, the gate whose branch lies furthest from its siblings' mean, by more
+# than tree_move_step, and that no size can help moves once, up or down by one net, and the sizes
+# settle again.
 set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_balance_rounds 8
+set tree_balance_rounds 16
 set tree_balance_step 0.02
 set tree_branch_slew 0.35
-set tree_promote_step 0.1
+set tree_move_step 0.1
 
 proc balance_tree {net} {
     set changed {}
     set frozen {}
+    set moved {}
     for {set round 1} {$round <= $::tree_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set ::tree_deviations {}
@@ -314,21 +316,65 @@ proc balance_tree {net} {
             }
         }
         set changed {}
-        set promoted 0
+        set stuck {}
         dict for {cell deviation} $::tree_deviations {
-            if {[dict exists $frozen $cell] || abs($deviation) <= $::tree_balance_step} continue
+            if {abs($deviation) <= $::tree_balance_step} continue
             set master [[$cell getMaster] getName]
             set index [expr {[lsearch -exact $::tree_sizes $master] + ($deviation > 0 ? 1 : -1)}]
-            if {$index >= [llength $::tree_sizes] && $deviation > $::tree_promote_step && [is_gate [[dict get $::tree_inputs $cell] getInst]]} {
-                incr promoted [promote $cell]
+            if {[dict exists $frozen $cell] || $index < [tree_size_floor $cell] || $index >= [llength $::tree_sizes]} {
+                set input [dict get $::tree_inputs $cell]
+                if {abs($deviation) > $::tree_move_step && [is_gate [$input getInst]] && ![dict exists $moved $input]} {
+                    lappend stuck [list $input $deviation]
+                }
+                continue
             }
-            if {$index < [tree_size_floor $cell] || $index >= [llength $::tree_sizes]} continue
             $cell swapMaster [[ord::get_db] findMaster [lindex $::tree_sizes $index]]
             dict set changed $cell [list $master $deviation]
         }
-        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone, %d moved up" $round [dict size $changed] $undone $promoted]
-        if {![dict size $changed] && !$promoted} break
+        # Gates move one at a time, and only once the sizes have settled.
+        set moves 0
+        if {!$undone && ![dict size $changed] && [llength $stuck]} {
+            lassign [lindex [lsort -real -decreasing -index 1 [lmap gate $stuck {list [lindex $gate 0] [expr {abs([lindex $gate 1])}] [lindex $gate 1]}]] 0] input - deviation
+            dict set moved $input 1
+            set moves [move_gate $input [expr {$deviation > 0}]]
+            set frozen {}
+        }
+        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone, %d gates moved" $round [dict size $changed] $undone $moves]
+        if {![dict size $changed] && !$undone && !$moves} break
     }
+}
+
+# A late gate moves up onto the net above its parent, and an early one down onto the net of the
+# nearest sibling buffer, where there is room.
+proc move_gate {input up} {
+    set net [$input getNet]
+    set target NULL
+    if {$up} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                set target [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+    } else {
+        lassign [[$input getInst] getLocation] x y
+        set nearest 1e30
+        foreach iterm [$net getITerms] {
+            set out [tree_output $iterm]
+            if {[$iterm isOutputSignal] || $out eq "NULL" || [is_gate [$iterm getInst]]} continue
+            lassign [[$iterm getInst] getLocation] sibling_x sibling_y
+            set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+            if {$distance < $nearest && [llength [$out getITerms]] <= $::tree_fanout} {
+                set target $out
+                set nearest $distance
+            }
+        }
+    }
+    if {$target eq "NULL" || [llength [$target getITerms]] > $::tree_fanout} {
+        return 0
+    }
+    $input disconnect
+    $input connect $target
+    return 1
 }
 
 # Returns {sum count} of the sinks' late arrivals below net, and records in tree_deviations how
@@ -367,27 +413,6 @@ proc subtree_arrival {net} {
     return [list $sum $count]
 }
 
-# The gate that drives cell moves onto the net above its parent's.
-proc promote {cell} {
-    set input [dict get $::tree_inputs $cell]
-    set parent ""
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set parent [$iterm getInst]
-        }
-    }
-    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-        return 0
-    }
-    set above [[$parent findITerm A] getNet]
-    if {[llength [$above getITerms]] > $::tree_fanout} {
-        return 0
-    }
-    $input disconnect
-    $input connect $above
-    return 1
-}
-
 proc is_gate {inst} {
     return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
 }
@@ -398,7 +423,7 @@ proc tunable_cell {inst out} {
         set loads [lmap iterm [$out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
         return [expr {[llength $loads] == 1 ? [tunable_cell [lindex $loads 0] NULL] : ""}]
     }
-    if {[lsearch -exact $::tree_sizes $master] < 0 || [regexp {^sram_tree_.*(leaf|reach)} [$inst getName]]} {
+    if {[lsearch -exact $::tree_sizes $master] < 0 || [string match sram_tree_*leaf* [$inst getName]]} {
         return ""
     }
     return $inst
