@@ -17,12 +17,6 @@ set tree_branch_buffer sg13g2_buf_8
 set tree_trunk_buffer sg13g2_buf_16
 set tree_segment_um 500.0
 
-# Routed clock nets carry more load than the tree stage estimates, so each leaf gets the smallest
-# buffer whose slew at its sinks stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
-# slow for these buffers. That also keeps macro and capture leaves within 0.2 ns at slow.
-set tree_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_leaf_slew 0.18
-
 proc clock_tree_synthesis {args} {
     set block [ord::get_db_block]
     set ::tree_count 0
@@ -168,12 +162,18 @@ proc node_span {nodes} {
 }
 
 # LEAF SIZES
-# All leaves take each size in turn, smallest first, and keep the first whose slew passes.
+# Routed clock nets carry more load than the tree stage estimates, so each leaf gets the smallest
+# buffer whose slew at its sinks stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
+# slow for these buffers. That also keeps macro and capture leaves within 0.2 ns at slow. All
+# leaves take each size in turn, smallest first, and keep the first whose slew passes.
+set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaf_slew 0.18
+
 proc size_leaves {} {
     set ::tree_floors {}
     set pending $::tree_leaves
     set counts {}
-    foreach master $::tree_leaf_buffers {
+    foreach master $::tree_sizes {
         foreach leaf $pending {
             $leaf swapMaster [[ord::get_db] findMaster $master]
         }
@@ -240,8 +240,9 @@ proc node_parts {nodes} {
     return [expr {([node_weight $nodes] + $::tree_fanout - 1) / $::tree_fanout}]
 }
 
-# Centroid of the nodes. A buffer whose loads lie in more than one band west of the logic column
-# goes to the column's edge, where its net can reach every band around the macros.
+# Centroid of the nodes. A buffer whose loads lie in more than one band west of the logic column,
+# or whose centroid falls on a macro, goes to the column's edge, where its net can reach every band
+# around the macros.
 proc tree_point {nodes} {
     set x 0
     set y 0
@@ -290,7 +291,6 @@ proc tree_buffer {master name x y loads} {
 # sizes. Once the sizes settle, the gate whose branch lies furthest from its siblings' mean, by more
 # than tree_move_step, and that no size can help moves once, up or down by one net, and the sizes
 # settle again.
-set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance_rounds 16
 set tree_balance_step 0.02
 set tree_branch_slew 0.35
@@ -559,9 +559,9 @@ proc check_sram_clocks {} {
                 set macro_pin [$inst findITerm $pin]
                 foreach flop $captures {
                     set flop_pin [$flop findITerm CLK]
-                    set common [common_clock_driver $macro_pin $flop_pin]
-                    set credit [expr {[iterm_arrival $common $corner max] - [iterm_arrival $common $corner min]}]
-                    set offset [expr {[iterm_arrival $macro_pin $corner max] - [iterm_arrival $flop_pin $corner min] - $credit}]
+                    set common [clock_pin_arrivals [common_clock_driver $macro_pin $flop_pin] $corner]
+                    set credit [expr {[dict get $common max] - [dict get $common min]}]
+                    set offset [expr {[dict get [clock_pin_arrivals $macro_pin $corner] max] - [dict get [clock_pin_arrivals $flop_pin $corner] min] - $credit}]
                     if {$worst eq "" || $offset > $worst} {
                         set worst $offset
                         set latest [$flop getName]
@@ -574,10 +574,6 @@ proc check_sram_clocks {} {
             }
         }
     }
-}
-
-proc iterm_arrival {iterm corner side} {
-    return [clock_pin_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner $side]
 }
 
 # The output pin of the last tree cell that both clock pins' paths pass.
@@ -612,19 +608,21 @@ proc clock_drivers {iterm} {
     return $drivers
 }
 
-# The report proc of flow/pcc_part/clock.tcl, which gives the late arrival alone, with the early one
-# as well: the clock's rising arrival at a pin in ns, or empty for an unclocked pin.
-proc clock_pin_arrival {pin corner {side max}} {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise $side]
-    set arrival ""
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp "^\\S+ $corner " [$path tag]]} continue
-        set arrival [expr {[$path arrival] * 1e9}]
+# Late and early rising clock arrival at a pin at one corner, in ns, as {max late min early}.
+proc clock_pin_arrivals {iterm corner} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrivals {}
+    foreach side {max min} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ $corner " [$path tag]]} {
+                dict set arrivals $side [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
     }
-    $paths finish
-    return $arrival
+    return $arrivals
 }
 
 # The tree above takes the macros' clock pins onto their leaves, so this only checks them.
