@@ -288,93 +288,64 @@ proc tree_buffer {master name x y loads} {
 # or for a gate the buffer that it drives. A change that leaves a cell further from its siblings, or
 # its loads with more slew than tree_branch_slew at slow, is undone and not tried again. Leaves
 # shrink no further than their slew allows, and the SRAM subtrees below their parents keep their
-# sizes. Once the sizes settle, the gate whose branch lies furthest from its siblings' mean, by more
-# than tree_move_step, and that no size can help moves once, up or down by one net, and the sizes
-# settle again.
+# sizes. An early cell at its smallest size passes the step on to the cells below it.
 set tree_balance_rounds 16
 set tree_balance_step 0.02
 set tree_branch_slew 0.35
-set tree_move_step 0.1
 
 proc balance_tree {net} {
     set changed {}
     set frozen {}
-    set moved {}
     for {set round 1} {$round <= $::tree_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set ::tree_deviations {}
-        set ::tree_inputs {}
         subtree_arrival $net
         set undone 0
         dict for {cell change} $changed {
-            lassign $change master deviation
+            lassign $change master judge deviation
             set limit [expr {[lsearch -exact $::tree_leaves $cell] < 0 ? $::tree_branch_slew : $::tree_leaf_slew}]
-            if {abs([dict get $::tree_deviations $cell]) > abs($deviation) || [load_slew $cell] > $limit} {
+            if {abs([dict get $::tree_deviations $judge]) > abs($deviation) || [load_slew $cell] > $limit} {
                 $cell swapMaster [[ord::get_db] findMaster $master]
                 dict set frozen $cell 1
                 incr undone
             }
         }
         set changed {}
-        set stuck {}
-        dict for {cell deviation} $::tree_deviations {
+        dict for {judge deviation} $::tree_deviations {
             if {abs($deviation) <= $::tree_balance_step} continue
-            set master [[$cell getMaster] getName]
-            set index [expr {[lsearch -exact $::tree_sizes $master] + ($deviation > 0 ? 1 : -1)}]
-            if {[dict exists $frozen $cell] || $index < [tree_size_floor $cell] || $index >= [llength $::tree_sizes]} {
-                set input [dict get $::tree_inputs $cell]
-                if {abs($deviation) > $::tree_move_step && [is_gate [$input getInst]] && ![dict exists $moved $input]} {
-                    lappend stuck [list $input $deviation]
-                }
-                continue
+            foreach cell [step_cells $judge [expr {$deviation > 0 ? 1 : -1}] $frozen 2] {
+                if {[dict exists $changed $cell]} continue
+                set master [[$cell getMaster] getName]
+                set index [expr {[lsearch -exact $::tree_sizes $master] + ($deviation > 0 ? 1 : -1)}]
+                $cell swapMaster [[ord::get_db] findMaster [lindex $::tree_sizes $index]]
+                dict set changed $cell [list $master $judge $deviation]
             }
-            $cell swapMaster [[ord::get_db] findMaster [lindex $::tree_sizes $index]]
-            dict set changed $cell [list $master $deviation]
         }
-        # Gates move one at a time, and only once the sizes have settled.
-        set moves 0
-        if {!$undone && ![dict size $changed] && [llength $stuck]} {
-            lassign [lindex [lsort -real -decreasing -index 1 [lmap gate $stuck {list [lindex $gate 0] [expr {abs([lindex $gate 1])}] [lindex $gate 1]}]] 0] input - deviation
-            dict set moved $input 1
-            set moves [move_gate $input [expr {$deviation > 0}]]
-            set frozen {}
-        }
-        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone, %d gates moved" $round [dict size $changed] $undone $moves]
-        if {![dict size $changed] && !$undone && !$moves} break
+        puts [format "CLOCK_TREE balance round %d: %d cells resized, %d undone" $round [dict size $changed] $undone]
+        if {![dict size $changed]} break
     }
 }
 
-# A late gate moves up onto the net above its parent, and an early one down onto the net of the
-# nearest sibling buffer, where there is room.
-proc move_gate {input up} {
-    set net [$input getNet]
-    set target NULL
-    if {$up} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-                set target [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-    } else {
-        lassign [[$input getInst] getLocation] x y
-        set nearest 1e30
-        foreach iterm [$net getITerms] {
-            set out [tree_output $iterm]
-            if {[$iterm isOutputSignal] || $out eq "NULL" || [is_gate [$iterm getInst]]} continue
-            lassign [[$iterm getInst] getLocation] sibling_x sibling_y
-            set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-            if {$distance < $nearest && [llength [$out getITerms]] <= $::tree_fanout} {
-                set target $out
-                set nearest $distance
-            }
+# The cell if it can take one more size step, else for a step down the cells of the level below
+# that can, down to depth levels. Steps up stop at the cell, since larger buffers cost power.
+proc step_cells {cell step frozen depth} {
+    set index [expr {[lsearch -exact $::tree_sizes [[$cell getMaster] getName]] + $step}]
+    if {![dict exists $frozen $cell] && $index >= [tree_size_floor $cell] && $index < [llength $::tree_sizes]} {
+        return [list $cell]
+    }
+    if {!$depth || $step > 0} {
+        return {}
+    }
+    set cells {}
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+        set out [tree_output $iterm]
+        if {[$iterm isOutputSignal] || $out eq "NULL"} continue
+        set child [tunable_cell [$iterm getInst] $out]
+        if {$child ne ""} {
+            lappend cells {*}[step_cells $child $step $frozen [expr {$depth - 1}]]
         }
     }
-    if {$target eq "NULL" || [llength [$target getITerms]] > $::tree_fanout} {
-        return 0
-    }
-    $input disconnect
-    $input connect $target
-    return 1
+    return $cells
 }
 
 # Returns {sum count} of the sinks' late arrivals below net, and records in tree_deviations how
@@ -401,7 +372,6 @@ proc subtree_arrival {net} {
         set cell [tunable_cell [$iterm getInst] $out]
         if {$cell ne ""} {
             lappend children [list $cell [expr {$child_sum / $child_count}]]
-            dict set ::tree_inputs $cell $iterm
         }
     }
     if {[llength $children] > 1} {
