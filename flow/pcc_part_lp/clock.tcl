@@ -20,7 +20,6 @@ set tree_segment_um 500.0
 proc clock_tree_synthesis {args} {
     set block [ord::get_db_block]
     set ::tree_count 0
-    set ::tree_leaves {}
     set ::tree_column_x [macro_column_x]
     set ::tree_macro_tops [macro_tops]
     set ::tree_sram_groups [sram_groups]
@@ -31,7 +30,7 @@ proc clock_tree_synthesis {args} {
     [trunk $root] connect $port_net
     puts [format "CLOCK_TREE %d cells, %d levels below the root" $::tree_count [expr {$level + 1}]]
     set_propagated_clock [all_clocks]
-    size_leaves
+    size_leaves $port_net
     balance_tree $port_net
     check_sram_clocks
 }
@@ -101,16 +100,19 @@ proc clock_domain_name {net} {
 }
 
 # A gate takes the place of a buffer level. Since sg13g2_slgcp_1 is the only size, it drives a
-# strong buffer beside it, which drives the branch's top level.
+# strong buffer beside it, which drives the branch's top level, and a buffer beside it drives its
+# clock pin, so that the pin sees a short wire.
 proc tree_gate {gate} {
     set out [[$gate findITerm GCLK] getNet]
     lassign [tree_domain $out] tops level
     lassign [tree_point $tops] x y
-    set head [tree_buffer $::tree_trunk_buffer clktree_head_[clock_domain_name $out] $x $y [node_inputs $tops]]
+    set name [clock_domain_name $out]
+    set head [tree_buffer $::tree_trunk_buffer clktree_head_$name $x $y [node_inputs $tops]]
     [$head findITerm A] connect $out
     $gate setLocation {*}[$head getLocation]
     $gate setPlacementStatus PLACED
-    return [list [list [$gate findITerm CLK] $x $y] [expr {$level + 2}]]
+    set feed [tree_buffer $::tree_branch_buffer clktree_feed_$name $x $y [list [$gate findITerm CLK]]]
+    return [list [list [$feed findITerm A] $x $y] [expr {$level + 3}]]
 }
 
 # One level of buffers over nodes, at most tree_fanout nodes to a buffer.
@@ -124,9 +126,6 @@ proc tree_level {nodes level name} {
     foreach group $groups {
         lassign [tree_point $group] x y
         set inst [tree_buffer $::tree_branch_buffer clktree_${name}_${level}_[llength $parents] $x $y [node_inputs $group]]
-        if {$level == 1} {
-            lappend ::tree_leaves $inst
-        }
         lappend parents [list [$inst findITerm A] $x $y]
     }
     return $parents
@@ -163,15 +162,26 @@ proc node_span {nodes} {
 
 # LEAF SIZES
 # Routed clock nets carry more load than the tree stage estimates, so each leaf gets the smallest
-# buffer whose slew at its sinks stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
-# slow for these buffers. That also keeps macro and capture leaves within 0.2 ns at slow. All
-# leaves take each size in turn, smallest first, and keep the first whose slew passes.
+# buffer whose slew at its flops stays within 80% of sign-off's 150 ps at typical, about 0.18 ns at
+# slow for these buffers. That also keeps capture leaves within 0.2 ns at slow, and the macros'
+# leaves keep their size. All leaves take each size in turn, smallest first, and keep the first
+# whose slew passes. A gate's clock pin hangs on a buffer beside it, whose slew stays small.
 set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_leaf_slew 0.18
 
-proc size_leaves {} {
+proc size_leaves {net} {
     set ::tree_floors {}
-    set pending $::tree_leaves
+    set pending {}
+    foreach tree_net [clock_tree_nets $net] {
+        set driver [net_driver $tree_net]
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "X" || [string match *_macro_leaf [[$driver getInst] getName]]} continue
+        foreach iterm [$tree_net getITerms] {
+            if {![$iterm isOutputSignal] && [tree_output $iterm] eq "NULL"} {
+                lappend pending [$driver getInst]
+                break
+            }
+        }
+    }
     set counts {}
     foreach master $::tree_sizes {
         foreach leaf $pending {
@@ -191,6 +201,15 @@ proc size_leaves {} {
         set pending $over
     }
     puts "CLOCK_TREE leaf sizes $counts, [llength $pending] over [format %.2f $::tree_leaf_slew] ns at slow"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
 }
 
 proc load_slew {cell} {
@@ -303,7 +322,7 @@ proc balance_tree {net} {
         set undone 0
         dict for {cell change} $changed {
             lassign $change master judge deviation
-            set limit [expr {[lsearch -exact $::tree_leaves $cell] < 0 ? $::tree_branch_slew : $::tree_leaf_slew}]
+            set limit [expr {[dict exists $::tree_floors $cell] ? $::tree_leaf_slew : $::tree_branch_slew}]
             if {abs([dict get $::tree_deviations $judge]) > abs($deviation) || [load_slew $cell] > $limit} {
                 $cell swapMaster [[ord::get_db] findMaster $master]
                 dict set frozen $cell 1
@@ -510,7 +529,6 @@ proc sram_leaves {nodes most prefix} {
     foreach group $groups {
         lassign [tree_point $group] x y
         set leaf [tree_buffer $::sram_capture_buffer ${prefix}_[llength $leaves] $x $y [node_inputs $group]]
-        lappend ::tree_leaves $leaf
         lappend leaves [list [$leaf findITerm A] $x $y]
     }
     return $leaves
