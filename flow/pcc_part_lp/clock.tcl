@@ -9,9 +9,10 @@ source flow/grade/sram_clock.tcl
 # The stock tree builder balances the gated branches against the free registers with chains of
 # delay buffers, and its branches cross the macro column, so the trim then delayed most leaves.
 # The revision builds its tree level by level from the sinks up instead. Leaves hold at most 8
-# sinks of one band between the macros, parents at most 8 children, and each clock gate stands in
-# the place of a buffer level, so that every sink sees the same number of levels. flow/cts.tcl
-# calls clock_tree_synthesis, which is therefore replaced here, and its options are not used.
+# sinks of one band between the macros, parents at most 8 children, and each clock gate's branch
+# hangs as many levels up as it is deep, so that every sink sees the same number of levels. The
+# sizes then balance the branches. flow/cts.tcl calls clock_tree_synthesis, which is therefore
+# replaced here, and its options are not used.
 set tree_fanout 8
 set tree_branch_buffer sg13g2_buf_8
 set tree_trunk_buffer sg13g2_buf_16
@@ -99,9 +100,9 @@ proc clock_domain_name {net} {
     return [string map {\\ "" [ "" ] "" . _} [$net getName]]
 }
 
-# A gate takes the place of a buffer level. Since sg13g2_slgcp_1 is the only size, it drives a
-# strong buffer beside it, which drives the branch's top level, and a buffer beside it drives its
-# clock pin, so that the pin sees a short wire.
+# Since sg13g2_slgcp_1 is the only size, a gate drives a strong buffer beside it, which drives the
+# branch's top level, and a buffer beside it drives its clock pin, so that the pin sees a short
+# wire. The three take the place of three buffer levels.
 proc tree_gate {gate} {
     set out [[$gate findITerm GCLK] getNet]
     lassign [tree_domain $out] tops level
@@ -577,21 +578,14 @@ proc common_clock_driver {first second} {
 
 proc clock_drivers {iterm} {
     set drivers {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} break
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne ""} {
         lappend drivers $driver
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL"} {
             set input [[$driver getInst] findITerm CLK]
         }
-        set net [$input getNet]
+        set driver [net_driver [$input getNet]]
     }
     return $drivers
 }
