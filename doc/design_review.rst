@@ -419,9 +419,11 @@ lane mask ECO gave no severities, and we graded ECO-1 to ECO-5 ourselves.
        once routed nets add their load, and a slower SRAM clock moves the read
        paths off their budget.
      - minor
-     - Leaves take the smallest buffer whose slew at slow stays within 120 ps,
-       80% of the 150 ps clock-pin limit, at the tree stage. SRAM leaves and
-       their capture leaves keep 0.2 ns or less.
+     - Leaves take the smallest buffer whose slew stays within 80% of the
+       150 ps clock-pin limit at the tree stage, measured at slow: 0.18 ns in
+       the partition, where slow slews run about 1.5 times the typical
+       ones, and 0.12 ns at the top. SRAM leaves and their capture leaves
+       keep 0.2 ns or less at slow.
      - ``clock_slew.tcl`` on the revision's final layout at every corner and
        mode, and sign-off's setup on the SRAM read paths
    * - PW-5
