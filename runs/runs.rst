@@ -473,3 +473,23 @@ each configuration.
      - 0
      - 0
      - 369,524
+   * - R26
+     - 08e6353
+     - ``pcc_part_lp``
+     - first run, sign-off, one pin over the capacitance limit
+     - +0.063
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 465,996
+   * - R26
+     - a50b30c
+     - ``pcc_part_lp``
+     - second run, sign-off
+     - +0.065
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 466,134

@@ -23,6 +23,18 @@ pcc_part_125,setup_slack_ns,0.049505
 pcc_part_125,synth_cells,19980
 pcc_part_125,timed_endpoints,18448
 pcc_part_125,wire_length_um,1.4834e+06
+pcc_part_lp,cell_area_um2,466134
+pcc_part_lp,core_area_um2,1.39736e+06
+pcc_part_lp,die_area_um2,1.41833e+06
+pcc_part_lp,excepted_endpoints,0
+pcc_part_lp,exceptions,6
+pcc_part_lp,hold_slack_ns,0.066607
+pcc_part_lp,period_ns,8.51
+pcc_part_lp,power_mw,20.7114
+pcc_part_lp,setup_slack_ns,0.064786
+pcc_part_lp,synth_cells,19883
+pcc_part_lp,timed_endpoints,18496
+pcc_part_lp,wire_length_um,1.44542e+06
 pcc_top,bench_lane_load_pct,100
 pcc_top,bench_result_latency_cycles,2105
 pcc_top,cell_area_um2,365233
