@@ -83,9 +83,10 @@ almost every leaf. The revision's partition builds its tree level by level
 from the sinks up, every sink at the same depth, each gate in place of a
 buffer level, with leaves of one band between the macros and the smallest
 buffer that holds their slew. 517 of its leaves are ``sg13g2_buf_2``, where
-release 1.2 had ``sg13g2_buf_8``. The top's own leaves came from 287
-``sg13g2_buf_16`` to 186 ``sg13g2_buf_2``, 196 ``sg13g2_buf_4`` and 32
-``sg13g2_buf_8``, and its ring gates moved up a level each, in 25 moves.
+release 1.2 had ``sg13g2_buf_8``. At the top, release 1.2's 295 leaves are all
+``sg13g2_buf_16``. The revision's 414 leaves, more since each ring gate has
+its own, came out as 186 ``sg13g2_buf_2``, 196 ``sg13g2_buf_4`` and 32
+``sg13g2_buf_8``, and its 16 ring gates moved up 25 levels in all.
 
 Partition, first run
 --------------------
