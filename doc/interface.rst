@@ -28,7 +28,8 @@ Clocks and resets
      - 8.51 ns (117.5 MHz)
      - every register outside the lane capture and FIFO write sides
    * - ``rx_clk0`` to ``rx_clk3``
-     - 10 ns (100 MHz)
+     - 10 ns (100 MHz), the lane rules of this note hold at this period, and
+       other periods are not supported
      - lane ``N`` capture and FIFO write side, asynchronous to ``core_clk``
        and to each other
    * - ``scan_clk``
@@ -64,12 +65,12 @@ clock, and release is synchronized in each clock.
   cut without ``res_last``, the ring is emptied, and the first beat after the
   reset is the first beat of a new record.
 * While ``rx_rst_nN`` is low, lane ``N`` words are dropped, and other lanes,
-  the command stream and the result stream go on. Words that were in lane
-  ``N``'s FIFO or on their way from it to the partition are dropped, and the
-  lane mask stays as it is. The lane's core side is cleared synchronously in
-  ``core_clk`` after the reset is seen there, and the write pointer is cleared
-  only once the core side has acknowledged. The minimum length covers this
-  handshake.
+  the command stream and the result stream go on. Words captured within
+  40 ns before ``rx_rst_nN`` falls may be dropped, and earlier words are
+  counted. The lane mask stays as it is. The lane's core side is cleared
+  synchronously in ``core_clk`` after the reset is seen there, and the write
+  pointer is cleared only once the core side has acknowledged. The minimum
+  length covers this handshake.
 * Lane words captured within 200 ns after the release of ``rx_rst_nN`` may be
   dropped. Later words are counted.
 * SRAM contents are never assumed after a reset.
@@ -278,16 +279,19 @@ cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
   which the readout of that frame uses.
 * A ``FRAME_END`` that is not accepted at once waits at the head of the queue,
   and every later word waits behind it. Two more words are taken into the
-  queue behind a waiting marker before ``cmd_ready`` falls. The header's wait
+  queue behind a waiting marker before ``cmd_ready`` falls. ``cmd_ready`` is
+  high again in the cycle after the marker is accepted. The header's wait
   field is the acceptance cycle minus the marker's first cycle on
   ``cmd_valid`` minus 2, so it includes cycles spent behind another marker.
+  The wait counts no cycle before 2 cycles after the first rising edge of
+  ``core_clk`` after the release of ``core_rst_n``, so a marker that is on
+  ``cmd_valid`` through a core reset counts from there.
   A marker that is first on ``cmd_valid`` while another waits is accepted at
   least a drain after that one, so its wait field is always 2,047.
 * End markers at least 2,064 cycles apart never wait. This least spacing is
   counted between the first cycles of the two markers on ``cmd_valid``. After
   a marker that waited, it counts from that marker's acceptance cycle minus 2.
-  A waiting marker is accepted 2 cycles after every partition's
-  ``drain_done`` pulse for the previous drain has reached the top.
+  A waiting marker is accepted 2,060 cycles after the marker before it.
 * When a ``FRAME_END`` does not wait, it is accepted 2 cycles after its first
   cycle on ``cmd_valid``.
 
@@ -295,10 +299,11 @@ Frames and the frame boundary
 -----------------------------
 
 A lane word whose capturing ``rx_clkN`` edge lies from 120 ns before to 60 ns
-after the end of the first cycle of an accepted ``FRAME_END`` on ``cmd_valid``
-(for a marker that does not wait) may be counted in either frame. A word
-captured earlier is counted in the closing frame, and a word captured later in
-the next frame. For a marker that waits, the window moves with its acceptance.
+after the rising edge of ``core_clk`` at which an accepted ``FRAME_END`` is
+first sampled on ``cmd_valid`` (for a marker that does not wait) may be
+counted in either frame. A word captured earlier is counted in the closing
+frame, and a word captured later in the next frame. For a marker that waits,
+the window moves with its acceptance.
 
 ``SHOT`` markers are counted in the frame that is open when they are taken from
 the queue. A configuration write is never seen by a frame that is being read
@@ -426,7 +431,8 @@ The sensor's own shift is ``s0``. Foreign shift ``j`` (0 to 6) is shift
 takes ``s0``. With ``PARALLEL_SHIFTS = P``, correlator ``i`` (1 to ``P - 1``)
 takes foreign shift ``j = (p (P - 1) + i - 1) mod 7`` for pixel ``p`` of the
 frame, so the foreign shifts that a pixel sees depend on ``P``, and over the
-eight pixels every foreign shift is seen.
+eight pixels every foreign shift is seen. The release has
+``PARALLEL_SHIFTS = 2``, so correlator 1 takes foreign shift ``j = p mod 7``.
 
 Peaks
 -----
@@ -469,7 +475,7 @@ Header word:
    * - 55:40
      - ``SHOT`` markers in the frame, saturating at 65,535
    * - 39
-     - shot mismatch: the shot count differs from the snapshot's ``N``
+     - shot mismatch: bits 55:40 differ from the snapshot's ``N``
    * - 38:28
      - cycles that the ``FRAME_END`` waited, saturating at 2,047
    * - 27:24
@@ -589,6 +595,8 @@ ring's two result buffers.
 * A beat read in cycle ``c`` is on the port in cycle ``c + 4`` while
   ``res_ready`` stays high. With ``res_ready`` low, at most four beats are
   read and not yet on the port.
+* A beat stays on ``res_valid``, ``res_data`` and ``res_last``, unchanged,
+  until it is taken or ``core_rst_n`` falls.
 
 Each word has its own ring word, so the order of the writes never changes a
 record, only the cycles of its beats. The order shows where the eight words of

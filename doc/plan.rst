@@ -302,10 +302,9 @@ The record's last beat therefore leaves about 2,105 cycles after the marker,
 which the workload run measures (FIGURE ``result_latency_cycles``), against
 the bound of 2,150.
 
-The frame control accepts a waiting marker 2 cycles after the last
-``drain_done`` reaches it, so markers never wait while ``drain_done`` comes at
-most 2,062 cycles after ``frame_swap``. It comes at 2,058, so the least
-spacing of 2,064 cycles leaves a margin of 4.
+The frame control accepts a waiting marker in the cycle after ``drain_done``
+at the partition pins, 2,060 cycles after the marker before it. The least
+spacing of 2,064 cycles therefore leaves a margin of 4.
 
 RTL freeze
 ----------
