@@ -298,7 +298,9 @@ Scan shift is selected by ``test_mode`` and ``scan_en`` both high. Every
 clock mux then passes ``scan_clk``, every reset synchronizer passes its reset
 pin through, and the flops shift at up to 25 MHz. In functional mode
 ``test_mode`` and ``scan_en`` are low and ``scan_in`` is held low.
-Synchronizer stages are plain flops and lie on no chain.
+Reset synchronizer stages and the first stage of each data synchronizer are
+plain flops on no chain. The second stage of a data synchronizer is a scan
+flop on a chain of its clock.
 
 .. list-table::
    :header-rows: 1
