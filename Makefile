@@ -45,7 +45,7 @@ PART_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 .PHONY: all synth-part floorplan-part place-part abstract-part check-floorplan-part check-timing-part cts-part early-part ci-part \
-        synth-top floorplan-top place-top check-timing-top cts-top early-top images clean-part clean-top FORCE
+        synth-top floorplan-top place-top check-floorplan-top check-timing-top cts-top early-top images clean-part clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-part place-top
@@ -132,6 +132,13 @@ $(TOP)/place.hash: flow/place.tcl $(TOP_SETUP) constraints/pcc_top.sdc $(LIB_TCL
 	$(update_hash)
 $(TOP)/3_place.odb: $(TOP)/place.hash $(TOP)/2_floorplan.odb
 	PARTITION_VIEWS=$(PARTITION_VIEWS) BLOCK=$(TOP_BLOCK) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E "^(wns|tns|hold|instances|cell_area)|Error"
+
+# The channels between the partitions.
+check-floorplan-top: $(TOP)/reports/check_floorplan.txt
+$(TOP)/reports/check_floorplan.txt: flow/check_floorplan.py $(TOP)/2_floorplan.odb
+	@mkdir -p $(@D)
+	openroad -python -no_init flow/check_floorplan.py --block $(TOP_BLOCK) --floorplan $(TOP)/2_floorplan.odb > $@.new 2>&1; \
+	    status=$$?; grep -E "^(FAIL|FIGURE|CHECK)" $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 early-top: $(TOP)/3_place.odb
 	signoff run signoff/$(TOP_BLOCK).toml --early $(TOP)/3_place.odb

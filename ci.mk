@@ -2,11 +2,11 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 CI := build/ci
 
-.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top \
+.PHONY: ci ci-xcheck ci-model ci-function-part ci-function-top ci-function-lane-mask ci-early-part ci-early-top ci-floorplan-top \
         ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-place-part-125 ci-early-part-125 ci-early-top-125 \
         ci-synth-lp ci-function-part-lp ci-function-top-lp ci-place-part-lp ci-early-part-lp ci-early-top-lp
 
-ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top \
+ci: ci-model ci-xcheck ci-function-part ci-function-top ci-function-lane-mask ci-part ci-early-part ci-early-top ci-floorplan-top \
     ci-synth-125 ci-model-125 ci-function-part-125 ci-function-top-125 ci-early-part-125 ci-early-top-125 \
     ci-synth-lp ci-function-part-lp ci-function-top-lp ci-early-part-lp ci-early-top-lp low-power-xcheck low-power-mutants
 
@@ -43,6 +43,12 @@ ci-early-part: $(PART)/3_place.odb
 
 ci-early-top: $(TOP)/1_synth.v $(PART)/abstract/pcc_part.lef
 	signoff run signoff/pcc_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pcc_top.early
+
+# TOP FLOORPLAN
+# The placed partition's abstract has the routed partition's outline, so the top's floorplan and
+# its channels come out as in the full flow.
+ci-floorplan-top: $(TOP)/1_synth.v $(PART)/abstract/pcc_part.lef
+	$(MAKE) PARTITION_VIEWS=$(PART)/abstract check-floorplan-top
 
 # 125 MHZ GRADE
 # The grade runs the lane mask's RTL, whose mutants ci-function-lane-mask already draws, so its

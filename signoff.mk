@@ -70,7 +70,7 @@ $(SCAN_CHAINS): $(PART)/3_place.odb $(TOP)/3_place.odb
 # OWN CHECKS
 # One target a check, so that make -k runs every one of them when one fails.
 # The checks' own bad inputs run once, with release 1.2's make.
-OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-clock-slew check-flat check-lanes check-tm2 \
+OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-clock-slew check-flat check-lanes check-tm2 check-channels \
     $(if $(GRADE),,check-bad-inputs)
 FLAT_ENV = TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) PART_DIR=$(PART) \
     TOP_SPEF='$(CHECK_SIGNOFF)/parasitics/{corner}_*.spef' PART_SPEF='$(SIGNOFF_OUT)/$(PART_BLOCK)/parasitics/{corner}_*.spef'
@@ -100,5 +100,7 @@ check-lanes:
 # The partition draws no TopMetal2, so the top's GDS, which holds it, is the one to measure.
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_TOP)/6_final.gds pcc_top
+check-channels:
+	openroad -python -no_init flow/check_floorplan.py --block $(TOP_BLOCK) --floorplan $(CHECK_TOP)/6_final.odb
 check-bad-inputs:
 	tests/checks/bad_inputs.sh

@@ -20,6 +20,8 @@ NORTH_PORTS = (r"core_clk|rst_n|frame_swap|cfg_\w+(\[\d+\])?|drain_done|res_(val
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_CHAINS = 2
+PARTITIONS = 4
+CHANNEL_MAX_UM = 30.0
 
 failures = []
 
@@ -324,13 +326,21 @@ def check_scan(block, settings):
     print(f"FIGURE scan_chain_lengths {lengths}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--block", required=True)
-    parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings")
-    args = parser.parse_args()
+def check_channels(block):
+    """Plain channels between the top's partitions, west to east."""
+    placed = sorted((inst for inst in block.getInsts() if re.fullmatch(r"pcc_part(_\w+)?", inst.getMaster().getName())),
+                    key=lambda inst: rect(inst).xMin())
+    check(len(placed) == PARTITIONS, f"{PARTITIONS} partitions ({len(placed)} found)")
+    widths = []
+    for west, east in zip(placed, placed[1:]):
+        width = um(block, rect(east).xMin() - rect(west).xMax())
+        widths.append(width)
+        check(0 < width <= CHANNEL_MAX_UM,
+              f"channel {west.getName()} to {east.getName()} {width:.2f} um, at most {CHANNEL_MAX_UM:.0f} um")
+    print(f"FIGURE top_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+
+
+def check_partition(args):
     settings = read_settings(args.settings or f"flow/{args.block}/setup.tcl")
     check(number(settings, "utilization_target") <= UTILIZATION_MAX,
           f"setting utilization_target {settings.get('utilization_target')} <= {UTILIZATION_MAX}")
@@ -343,6 +353,21 @@ def main():
         check_pins(block, column)
     check_layers(block, settings)
     check_scan(block, settings)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed")
+    parser.add_argument("--settings")
+    args = parser.parse_args()
+    if args.block.startswith("pcc_top"):
+        check_channels(load(args.floorplan))
+    elif not args.placed:
+        raise SystemExit("check_floorplan: --placed is needed for a partition")
+    else:
+        check_partition(args)
 
     print(f"CHECK_FLOORPLAN {'FAIL' if failures else 'PASS'} {args.block}: {len(failures)} failures")
     sys.stdout.flush()

@@ -28,7 +28,7 @@ expect_pass() {
     local name=$1
     shift
     if "$@" > $bad/$name.log 2>&1; then
-        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS|STAGE POWER) ' $bad/$name.log | tail -1)"
+        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS|STAGE POWER|CHECK_FLOORPLAN) ' $bad/$name.log | tail -1)"
     else
         echo "good copy $name: the check failed, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         failed=$((failed + 1))
@@ -118,6 +118,19 @@ clock_slew() {
 expect_failure clock_slew_missing "TOP_NETLIST: missing or empty file" clock_slew $bad/missing.v
 expect_failure clock_slew_weak_leaf "CLOCK_SLEW FAIL sram slow func at u_ring.g_buffer[0].u_buffer.u_macro/A_CLK" \
     clock_slew $bad/pcc_top_weak_leaf.v
+
+# TOP CHANNELS
+# The top's floorplan with u_part2 and u_part3 one site further east, and the same floorplan unmoved.
+top_floorplan=build/pcc_top/2_floorplan.odb
+if [ -s "$top_floorplan" ] && ODB=$top_floorplan OUT=$bad/pcc_top_channel_wide.odb \
+    openroad -no_init -exit tests/checks/channel_wide.tcl > $bad/channel_wide_make.log 2>&1; then
+    expect_pass channel_good openroad -python -no_init flow/check_floorplan.py --block pcc_top --floorplan $top_floorplan
+    expect_failure channel_wide "FAIL channel u_part1 to u_part2 30.24 um" \
+        openroad -python -no_init flow/check_floorplan.py --block pcc_top --floorplan $bad/pcc_top_channel_wide.odb
+else
+    echo "bad input channel_wide: no top floorplan to move, $(tail -1 $bad/channel_wide_make.log 2>/dev/null)"
+    failed=$((failed + 1))
+fi
 
 # TOPMETAL2
 ${PYTHON_EXE:-python3} tests/checks/tm2_cases.py $bad > /dev/null
