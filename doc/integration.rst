@@ -63,8 +63,8 @@ one group per lane, lane 0 at the west, each under its own partition:
        ``laneN_data[11]``
      - within partition ``N`` and at least 50 um from its sides
 
-Partition ``N`` starts at about x = 20 + 1,052.40 N um, rounded to the
-0.48 um site, and is 1,022.40 um wide.
+Partition ``N`` starts at x = 20.16 + 1,052.16 N um and is 1,022.40 um wide,
+so the channels between partitions are 29.76 um.
 
 Clocks
 ------

@@ -171,9 +171,11 @@ the width to keep the top at about 2.5:1. This gives:
 Top
 ~~~
 
-The four partitions stand in a row, all R0, with 30 um channels and 20 um
-margins, so the outline is 4 x 1,022.40 + 3 x 30 + 2 x 20 = 4,219.68 um
-wide (rounded to the site). A 60 um south strip holds the lane receivers
+The outline is 4 x 1,022.40 + 3 x 30 + 2 x 20 = 4,219.68 um wide (rounded to
+the site). The four partitions stand in a row, all R0, a whole number of
+sites apart (2,192 sites, 1,052.16 um), so every channel is 29.76 um, within
+the 30 um limit, and the margins are 20.16 um at the west and 20.64 um at the
+east. A 60 um south strip holds the lane receivers
 under their partitions and a 325 um north strip holds the two result macros
 (784.48 x 191.34 um), either side of a gap at the centre where the north pins
 enter, with their pins facing south, and the rest of the top. The outline is

@@ -25,11 +25,13 @@ puts [format "FLOORPLAN top die %.2f x %.2f um (%.2f:1), partitions %.2f x %.2f 
     $die_width_um $die_height_um [expr {$die_width_um / $die_height_um}] $part_width_um $part_height_um]
 
 # PARTITIONS
-set pitch_um [expr {$part_width_um + $channel_um}]
+# Step the partitions by a whole number of sites, rounded down, so that no channel is wider than
+# channel_um.
+set pitch_sites [expr {int(floor(($part_width_um + $channel_um) / $site_um + 1e-6))}]
+set first_site [expr {round($side_margin_um / $site_um)}]
 set index 0
 foreach name $partitions {
-    set x [expr {$side_margin_um + $index * $pitch_um}]
-    set x [expr {round($x / $site_um) * $site_um}]
+    set x [expr {($first_site + $index * $pitch_sites) * $site_um}]
     set y [expr {$core_margin_y_um + round(($south_strip_um - $core_margin_y_um) / $row_um) * $row_um}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM

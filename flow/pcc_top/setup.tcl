@@ -94,7 +94,10 @@ set scan_chains {
     scan_in[12] scan_out[12] u_rx_clock_mux2
     scan_in[13] scan_out[13] u_rx_clock_mux3
 }
-# Synchronizer stages stay plain flops and out of every chain, so no chain starts or ends on one.
+# Flops whose names match stay plain and out of every chain: every reset synchronizer stage and the
+# first stage of each data synchronizer. The last stage of pcc_sync drives its output and takes the
+# parent's net name after flattening, so it does not match and is a scan flop on a chain of its
+# clock.
 set scan_exclude {(_sync|_reset)\.stage}
 
 # PLACEMENT
