@@ -307,7 +307,16 @@ proc mask_flop {register load_name lane clock location data select} {
     return $flop
 }
 
+# The four load selects take the marker's acceptance through a buffer of their own where its net
+# has no room for them under Liberty's fanout limit.
 set marker_accept [pin_net [inst {frame_close$_DFF_PN0_}] D]
+if {[llength [loads $marker_accept]] + [llength $lanes] > $max_loads} {
+    set accept_buffer [new_cell $repeater_master lane_mask_accept_buffer \
+        [centre [[driver $marker_accept] getInst]]]
+    join_pin $accept_buffer A $marker_accept
+    set marker_accept [new_net lane_mask_accept]
+    join_pin $accept_buffer X $marker_accept
+}
 set reference [inst {u_decoder.head_opcode\[3\]$_DFFE_PN0P_}]
 set reference_reset [pin_net $reference RESET_B]
 set reference_scan_enable [pin_net $reference SCE]
@@ -395,7 +404,7 @@ foreach lane $lanes {
 # Each mask net runs west or east in the north strip to the channel between partitions nearest to
 # its lane's receiver, down the channel, and along the south strip. A repeater stands every
 # 500 um of that route, since the extracted wire there is about 0.22 fF/um. The register's own
-# net also runs to the lane's parity gate, so its first repeater comes that much sooner, and no
+# net may also run to the lane's parity gate, so its first repeater comes that much sooner, and no
 # later than 125 um where the parity gate lies far the other way (R18).
 set channels {}
 set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
@@ -423,6 +432,7 @@ foreach lane $lanes {
     set branch [distance $start [centre [lindex $parity_gates $lane]]]
     set next_stop [expr {max($step - $branch, $step / 4)}]
     set net [pin_net [lindex $force_flops $lane] Q]
+    set taps [list [list $start $net]]
     set index 0
     foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
         set length [distance $from $to]
@@ -434,14 +444,25 @@ foreach lane $lanes {
             join_pin $repeater A $net
             set net [new_net lane_mask_repeated_${lane}_$index]
             join_pin $repeater X $net
+            lappend taps [list [list $x $y] $net]
             set next_stop [expr {$next_stop + $step}]
             incr repeater_count
         }
         set travelled [expr {$travelled + $length}]
     }
     join_pin $gate A $net
-    puts [format "ECO lane %d: mask route %.0f um by x = %.0f um, %d repeaters" $lane [expr {$travelled / $dbu}] \
-        [expr {$channel / double($dbu)}] $index]
+    # The parity gate takes the mask from the register or repeater nearest to it, so that a gate
+    # far from the register does not load the register's own net with the whole route.
+    set parity_gate [lindex $parity_gates $lane]
+    set nearest_tap [list apply {{x a b} {expr {[distance [lindex $a 0] $x] - [distance [lindex $b 0] $x]}}} \
+        [centre $parity_gate]]
+    set tap [lindex [lsort -command $nearest_tap $taps] 0]
+    if {[lindex $tap 1] ne [pin_net $parity_gate A]} {
+        join_pin $parity_gate A [lindex $tap 1]
+    }
+    puts [format "ECO lane %d: mask route %.0f um by x = %.0f um, %d repeaters, parity gate %.0f um from its tap" $lane \
+        [expr {$travelled / $dbu}] [expr {$channel / double($dbu)}] $index \
+        [expr {[distance [lindex $tap 0] [centre $parity_gate]] / double($dbu)}]]
 }
 
 # PLACEMENT
