@@ -175,11 +175,11 @@ The outline is 4 x 1,022.40 + 3 x 30 + 2 x 20 = 4,219.68 um wide (rounded to
 the site). The four partitions stand in a row, all R0, a whole number of
 sites apart (2,192 sites, 1,052.16 um), so every channel is 29.76 um, within
 the 30 um limit, and the margins are 20.16 um at the west and 20.64 um at the
-east. A 60 um south strip holds the lane receivers
-under their partitions and a 325 um north strip holds the two result macros
-(784.48 x 191.34 um), either side of a gap at the centre where the north pins
-enter, with their pins facing south, and the rest of the top. The outline is
-4,219.68 x 1,772.82 um, a ratio of 2.38.
+east. A 60 um south strip holds the lane receivers under their partitions
+and a 325 um north strip holds the two result macros (784.48 x 191.34 um),
+either side of a gap at the centre where the north pins enter, with their
+pins facing south, and the rest of the top. The outline is 4,219.68 x
+1,772.82 um, a ratio of 2.38.
 
 The north strip was first 245 um, which left a band of 40 um under the result
 macros. The partitions' result and configuration buses run east and west in

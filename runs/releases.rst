@@ -80,6 +80,17 @@ the same in every run, and runs the views' read-back failures and the power
 breakdown among the checks' bad inputs. The power analysis of both grades is
 in record R23 Power analysis.
 
+Tops laid out again
+-------------------
+
+Record R27 lays out release 1.1's top, the lane mask ECO on it and the
+grade's top again, with the partitions a whole number of sites apart, so
+that every channel between partitions is 29.76 um. Release 1.3.1's tops have
+one channel of 30.24 um, over the 30 um limit. The RTL, the partitions'
+layouts and the outline do not change. The three pictures above are R27's
+layouts. R27 is not a release, since its views and the release bars have
+not been run.
+
 How a release is run
 --------------------
 

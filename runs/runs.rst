@@ -493,3 +493,63 @@ each configuration.
      - 0
      - 0
      - 466,134
+   * - R27
+     - 6bb86a1
+     - ``pcc_part``
+     - sign-off, rebuilt from an empty build folder
+     - +0.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 489,133
+   * - R27
+     - 6bb86a1
+     - ``pcc_part_125``
+     - sign-off, rebuilt from an empty build folder
+     - +0.050
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 492,089
+   * - R27
+     - 6bb86a1
+     - ``pcc_top``
+     - sign-off, partitions on a whole-site pitch
+     - +0.405
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 364,181
+   * - R27
+     - 6bb86a1
+     - ``pcc_top_125``
+     - sign-off, partitions on a whole-site pitch
+     - +0.392
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 369,303
+   * - R27
+     - 6bb86a1
+     - ``pcc_top_lane_mask``
+     - ECO on the new top (flow's figures), sign-off failed electrical on two pins
+     - +0.170
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 365,319
+   * - R27
+     - 4dc23a5
+     - ``pcc_top_lane_mask``
+     - ECO again, parity gate taps and select buffer, sign-off
+     - +0.403
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 365,328
