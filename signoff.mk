@@ -4,6 +4,8 @@
 # sign-off command on each, then the project's own checks on each grade's layout that is handed
 # off. It takes hours and runs outside CI.
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from each sign-off run.
+SIGNOFF_ARGS ?=
 PART_FINAL := $(SIGNOFF_OUT)/$(PART_BLOCK)/layout/final.v
 
 # Release 1.2's own checks judge the ECO's layout, which is the product. CHECK_LAYOUT=release
@@ -49,10 +51,10 @@ signoff-grade: signoff-top
 	$(MAKE) -k own-checks
 
 signoff-part: final-part views-part
-	signoff run signoff/$(PART_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PART_BLOCK)
+	signoff run signoff/$(PART_BLOCK).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PART_BLOCK)
 
 signoff-top: signoff-part final-top
-	signoff run signoff/$(TOP_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_BLOCK) \
+	signoff run signoff/$(TOP_BLOCK).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_BLOCK) \
 	    -D partition_views=$(PART)/views -D partition_typical=$(PART)/views/pcc_part_typical.lib
 
 # Chain numbers and lengths, from the stitching lines of both placement logs. The partitions'
@@ -70,7 +72,7 @@ $(SCAN_CHAINS): $(PART)/3_place.odb $(TOP)/3_place.odb
 # OWN CHECKS
 # One target a check, so that make -k runs every one of them when one fails.
 # The checks' own bad inputs run once, with release 1.2's make.
-OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-clock-slew check-flat check-lanes check-tm2 check-channels \
+OWN_CHECKS := check-xcheck check-scan check-scan-members check-clock check-clock-slew check-flat check-lanes check-tm2 check-antenna check-channels \
     $(if $(GRADE),,check-bad-inputs)
 FLAT_ENV = TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL) PART_DIR=$(PART) \
     TOP_SPEF='$(CHECK_SIGNOFF)/parasitics/{corner}_*.spef' PART_SPEF='$(SIGNOFF_OUT)/$(PART_BLOCK)/parasitics/{corner}_*.spef'
@@ -100,7 +102,12 @@ check-lanes:
 # The partition draws no TopMetal2, so the top's GDS, which holds it, is the one to measure.
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_TOP)/6_final.gds pcc_top
+# The strict antenna deck reads the whole top with its partitions and SRAMs, which takes over half
+# an hour at four threads.
+check-antenna:
+	$(PYTHON_EXE) scripts/antenna_strict.py $(CHECK_TOP)/6_final.gds pcc_top --out build/checks/antenna$(if $(GRADE),_$(GRADE)) \
+	    --threads 4 --odb $(CHECK_TOP)/6_final.odb
 check-channels:
 	openroad -python -no_init flow/check_floorplan.py --block $(TOP_BLOCK) --floorplan $(CHECK_TOP)/6_final.odb
-check-bad-inputs:
+check-bad-inputs: $(SCAN_CHAINS)
 	tests/checks/bad_inputs.sh

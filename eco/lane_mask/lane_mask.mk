@@ -52,7 +52,7 @@ $(LANE_MASK_LAYOUT)/scan.chains: build/scan.chains $(LANE_MASK_LAYOUT)/6_final.g
 	mv $@.new $@
 
 signoff-lane-mask: signoff-top $(LANE_MASK_LAYOUT)/6_final.gds $(LANE_MASK)/1_synth.v
-	signoff run signoff/pcc_top_lane_mask.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcc_top_lane_mask \
+	signoff run signoff/pcc_top_lane_mask.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcc_top_lane_mask \
 	    -D partition_views=$(PART)/views -D partition_typical=$(PART)/views/pcc_part_typical.lib
 
 # PICTURE

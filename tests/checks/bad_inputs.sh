@@ -28,7 +28,7 @@ expect_pass() {
     local name=$1
     shift
     if "$@" > $bad/$name.log 2>&1; then
-        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS|STAGE POWER|CHECK_FLOORPLAN) ' $bad/$name.log | tail -1)"
+        echo "good copy $name: $(grep -E '^(VIEWS|VIEW|GDS|STAGE POWER|CHECK_FLOORPLAN|ANTENNA) ' $bad/$name.log | tail -1)"
     else
         echo "good copy $name: the check failed, $(grep -E 'FAIL' $bad/$name.log | tail -1)"
         failed=$((failed + 1))
@@ -135,6 +135,17 @@ fi
 # TOPMETAL2
 ${PYTHON_EXE:-python3} tests/checks/tm2_cases.py $bad > /dev/null
 expect_failure tm2_close_lines "TM2.bR violations" ${PYTHON_EXE:-python3} scripts/tm2_spacing.py $bad/tm2_bad.gds
+
+# ANTENNA
+# A gate under a Metal1 plate of ratio 400, whose diode only Metal2 joins, which the kit's deck
+# passes. The good copy's plate gives 10. Both have a second gate of ratio 210, which stands.
+${PYTHON_EXE:-python3} tests/checks/antenna_cases.py $bad > /dev/null
+antenna() {
+    ${PYTHON_EXE:-python3} scripts/antenna_strict.py $bad/$1.gds $1 --out $bad/$1
+}
+expect_pass antenna_good antenna antenna_good
+expect_failure antenna_plate "ANTENNA FAIL Ant.b ratio 400.0 from Metal1" antenna antenna_bad
+expect_failure antenna_missing "ANTENNA FAIL: missing or empty GDS" antenna missing
 
 # SCAN
 python3 tests/checks/scan_cases.py $bad > /dev/null
