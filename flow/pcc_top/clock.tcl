@@ -341,6 +341,17 @@ proc iterm_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc iterm_centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [iterm_center $iterm] iterm_x iterm_y
+        set x [expr {$x + $iterm_x}]
+        set y [expr {$y + $iterm_y}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Each result buffer's clock pin goes onto the nearest leaf of the top's own tree with room under
 # the fanout limit.
 proc hang_sram_clocks {detached} {
@@ -377,10 +388,11 @@ proc hang_sram_clocks {detached} {
 proc pull_clock_gates {} {
 }
 
-# PARTITION ANTENNAS
-# The partitions' abstract has no antenna values, so a net into or out of a partition can break the
-# kit's ratio in the GDS while check_antennas passes. Before global routing, each partition input
-# gets a diode beside its pin, and each gate that a partition output drives gets one beside it.
+# MACRO ANTENNAS
+# The partitions' abstract has no antenna values, and an SRAM's own wire takes up to 41% of the
+# ratio, so a net into or out of either can break the kit's ratio in the GDS while check_antennas
+# passes. Before global routing, each input of a partition or SRAM gets a diode beside its pin,
+# and each gate that one of their outputs drives gets one beside it.
 set antenna_diode sg13g2_antennanp
 
 proc route_around_macros {prefix} {
@@ -389,7 +401,7 @@ proc route_around_macros {prefix} {
     set master [odb_master $::antenna_diode]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "pcc_part"} continue
+        if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -407,7 +419,7 @@ proc route_around_macros {prefix} {
             }
             foreach place $places {
                 lassign [iterm_center $place] x y
-                set diode [odb::dbInst_create $block $master partition_antenna_[incr count]]
+                set diode [odb::dbInst_create $block $master macro_antenna_[incr count]]
                 [$diode findITerm A] connect $net
                 $diode setLocation $x $y
                 $diode setPlacementStatus PLACED
@@ -415,7 +427,7 @@ proc route_around_macros {prefix} {
         }
     }
     global_connect
-    puts "ANTENNA $count diodes beside partition pins and the gates that partitions drive"
+    puts "ANTENNA $count diodes beside macro pins and the gates that macros drive"
 }
 
 # ARRIVALS
@@ -1017,16 +1029,9 @@ proc insert_tree_cell {loads master index} {
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $out
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign [iterm_center $load] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        $load disconnect
-        $load connect $out
-    }
-    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    lassign [iterm_centroid $loads] x y
+    move_loads $loads $out
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 
