@@ -153,12 +153,107 @@ proc trim_overshoot {} {
     }
 }
 
+# TRIM CELL DRIVE
+# A trim cell that takes only a leaf's early sinks drives them itself, and a buf_1 or delay cell
+# into four or more flops gave up to 231 ps at the clock pins. A buffer trim cell steps up through
+# the leaf sizes until its sinks meet the leaf slew limit, and a delay cell gets the smallest leaf
+# buffer that meets it between itself and its sinks.
+proc sink_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] || [tree_output $iterm] ne "NULL" ? [continue] : $iterm}}]
+}
+
+proc size_trim_cells {} {
+    set block [ord::get_db_block]
+    update_arrivals
+    set resized 0
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![string match clkskew_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {![llength [sink_loads $net]] || [worst_sink_slew $net] <= $::leaf_slew_limit} continue
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $::leaf_buffers $master]
+        if {$index < 0 && $master ne "sg13g2_buf_1"} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+            lassign [iterm_centroid $loads] x y
+            set out [add_tree_buffer [lindex $::leaf_buffers 0] [$inst getName]_drive $net $x $y]
+            move_loads $loads $out
+            estimate_parasitics -placement
+            set inst [net_driver $out]
+            set net $out
+            set index 0
+            incr buffered
+        } else {
+            incr resized
+        }
+        foreach name [lrange $::leaf_buffers [expr {$index + 1}] end] {
+            if {[worst_sink_slew $net] <= $::leaf_slew_limit} break
+            $inst swapMaster [odb_master $name]
+        }
+        if {[worst_sink_slew $net] > $::leaf_slew_limit} {
+            puts [format "CLOCK trim cell %s still gives %.3f ns" [$inst getName] [worst_sink_slew $net]]
+        }
+    }
+    puts "CLOCK trim cells: $resized buffers sized up, $buffered delay cells given a leaf buffer"
+}
+
+# SRAM SUBTREES
+# The SRAM rule's subtrees keep strong buffers while the other leaves shrink, so a macro and its
+# capture flops come up to 0.43 ns before the own registers' mean. A subtree whose earliest sink
+# lies below the window gets a trim cell ahead of its top buffer, in rounds, which delays the
+# macro and its capture flops alike.
+proc trim_sram_subtrees {} {
+    set block [ord::get_db_block]
+    set low [expr {$::own_target - $::skew_window / 2}]
+    set count 0
+    for {set round 1} {$round <= 4} {incr round} {
+        update_arrivals
+        set inserted 0
+        set lines {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^sram_tree_\d+_(root|parent)$} [$inst getName] -> kind]} continue
+            set input [[$inst findITerm A] getNet]
+            if {$kind eq "parent" && [string match sram_tree_* [[net_driver $input] getName]]} continue
+            set arrivals {}
+            foreach net [clock_tree_nets [[$inst findITerm X] getNet]] {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] || [tree_output $iterm] ne "NULL"} continue
+                    set arrival [iterm_arrival $iterm slow]
+                    if {$arrival ne ""} {
+                        lappend arrivals $arrival
+                    }
+                }
+            }
+            set first [tcl::mathfunc::min {*}$arrivals]
+            set last [tcl::mathfunc::max {*}$arrivals]
+            lappend lines [format "%s %.3f to %.3f" [$inst getName] $first $last]
+            if {$first >= $low} continue
+            set cell ""
+            foreach {delay name} $::trim_cells {
+                if {$::own_target - $first >= $delay && $last + $delay <= $::own_target + $::skew_window / 2} {
+                    set cell $name
+                    break
+                }
+            }
+            if {$cell eq ""} continue
+            insert_tree_cell [list [$inst findITerm A]] $cell sram_[incr count]
+            incr inserted
+        }
+        puts [format "SKEW SRAM subtrees round %d: %d delayed, %s" $round $inserted [join $lines ", "]]
+        if {!$inserted} break
+    }
+}
+
 rename trim_clock_skew trim_clock_skew_sized_alone
 proc trim_clock_skew {} {
     lift_clock_gates
     size_clock_leaves
     trim_clock_skew_sized_alone
     trim_overshoot
+    size_trim_cells
+    trim_overshoot
+    trim_sram_subtrees
     read_constraints
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
@@ -185,4 +280,50 @@ proc clock_tree_synthesis {args} {
         }
     }
     stock_clock_tree_synthesis {*}$args -clk_nets $nets
+    split_wide_clock_nets [lmap name $nets {$block findNet $name}]
 }
+
+# WIDE NETS
+# The builder can hang every cluster of a gated word from one root buffer, up to 16 on a net
+# against Liberty's fanout limit of 8. A buffer with more loads than that gets twins beside it,
+# each with the same input and a share of the loads by position.
+proc split_wide_clock_nets {roots} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach root $roots {
+        foreach net [clock_tree_nets $root] {
+            set driver [net_driver $net]
+            set loads [lsearch -all -inline -not -exact [$net getITerms] [expr {$driver eq "" ? "" : [$driver findITerm X]}]]
+            if {[llength $loads] <= $::cts_cluster_size} continue
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+                error "split_wide_clock_nets: [$net getName] has [llength $loads] loads and no buffer to split"
+            }
+            set input [[$driver findITerm A] getNet]
+            set groups [expr {([llength $loads] + $::cts_cluster_size - 1) / $::cts_cluster_size}]
+            if {[llength [$input getITerms]] - 1 + $groups - 1 > $::cts_cluster_size} {
+                error "split_wide_clock_nets: [$input getName] has no room for [expr {$groups - 1}] more buffers"
+            }
+            # Cut along the wider side of the loads' box.
+            set xs [lmap iterm $loads {lindex [iterm_center $iterm] 0}]
+            set ys [lmap iterm $loads {lindex [iterm_center $iterm] 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sorted [lsort -command [list compare_center $axis] $loads]
+            set size [expr {([llength $loads] + $groups - 1) / $groups}]
+            for {set group 1} {$group < $groups} {incr group} {
+                set share [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+                lassign [iterm_centroid $share] x y
+                set out [add_tree_buffer [[$driver getMaster] getName] clock_split_[incr count] $input $x $y]
+                move_loads $share $out
+            }
+            lassign [iterm_centroid [lrange $sorted 0 [expr {$size - 1}]]] x y
+            $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        }
+    }
+    puts "CLOCK $count buffers added to split nets over the fanout limit"
+}
+
+proc compare_center {axis a b} {
+    return [expr {[lindex [iterm_center $a] $axis] - [lindex [iterm_center $b] $axis]}]
+}
+
