@@ -115,6 +115,31 @@ proc lift_clock_gates {} {
     }
 }
 
+# A gate lifted onto a long net of the builder's upper levels saw up to 0.32 ns at its clock pin
+# once routed. Each gate whose clock pin slew exceeds the leaf limit gets the smallest leaf buffer
+# that meets it, beside the gate, which costs back about one buffer level of the lift.
+proc drive_clock_gates {} {
+    set block [ord::get_db_block]
+    update_arrivals
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set pin [sta::find_pin [$inst getName]/CLK]
+        if {[get_property $pin slew_max] <= $::leaf_slew_limit} continue
+        lassign [iterm_center $clock_pin] x y
+        set net [add_tree_buffer [lindex $::leaf_buffers 0] clock_gate_drive_[incr count] [$clock_pin getNet] $x $y]
+        move_loads [list $clock_pin] $net
+        estimate_parasitics -placement
+        set driver [net_driver $net]
+        foreach name [lrange $::leaf_buffers 1 end] {
+            if {[get_property $pin slew_max] <= $::leaf_slew_limit} break
+            $driver swapMaster [odb_master $name]
+        }
+    }
+    puts "CLOCK $count lifted gates given a buffer for their clock pin slew"
+}
+
 # TRIM OVERSHOOT
 # A trim cell whose sinks end up later than the window's top, since its delay with its real load
 # exceeds the table's, steps to the next faster cell, in rounds.
@@ -248,6 +273,7 @@ proc trim_sram_subtrees {} {
 rename trim_clock_skew trim_clock_skew_sized_alone
 proc trim_clock_skew {} {
     lift_clock_gates
+    drive_clock_gates
     size_clock_leaves
     trim_clock_skew_sized_alone
     trim_overshoot
