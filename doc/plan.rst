@@ -201,6 +201,12 @@ Layers
   Metal4 supply pins.
 * TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by
   side for over 50 um (the kit's TM2.bR).
+* Before global routing the top puts an antenna diode beside each input pin
+  of a partition or result macro and beside each gate that one of their
+  outputs drives. The partitions' abstract has no antenna values, and an
+  SRAM's own wire takes up to 41% of a gate's ratio, so the router's antenna
+  repair can pass such a net that is over the limit in the GDS. Our strict
+  antenna check measures them on the top's GDS.
 
 Clocking
 --------
@@ -514,6 +520,16 @@ each ring word's gate, which the builder hangs as a sink, moves up a net in
 place of a buffer level while its flops come more than 0.1 ns after the
 ungated ones. A trim cell whose sinks end past the window steps to a faster
 cell.
+
+A lifted gate whose clock pin slew exceeds the leaf limit gets the smallest
+leaf buffer that meets it beside it. The builder can hang every cluster of a
+ring word from one root buffer, so a clock buffer with more than eight loads
+gets twins beside it that share the loads by position. A trim cell that
+drives flops itself steps up through the leaf sizes, or gets a leaf buffer
+after it, until its flops meet the leaf slew limit. Each result macro's
+subtree gets a trim cell ahead of its top buffer while its earliest sink
+comes before the window, so that the macro and its capture flops move
+together.
 
 Each change was judged at the clock tree stage by ``make power-part`` and
 ``make power-top`` on the workload (record R25 gives their calibration),

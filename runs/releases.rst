@@ -87,26 +87,41 @@ Record R27 lays out release 1.1's top, the lane mask ECO on it and the
 grade's top again, with the partitions a whole number of sites apart, so
 that every channel between partitions is 29.76 um. Release 1.3.1's tops have
 one channel of 30.24 um, over the 30 um limit. The RTL, the partitions'
-layouts and the outline do not change. The three pictures above are R27's
-layouts. R27 is not a release, since its views and the release bars have
-not been run.
+layouts and the outline do not change. R27 is not a release, since its views
+and the release bars have not been run.
+
+Antennas and the low-power top
+------------------------------
+
+Record R28 lays out every top again with an antenna diode beside each input
+of a partition or SRAM and beside each gate that one of their outputs drives,
+since a strict copy of the kit's antenna deck found a result macro's address
+input at a ratio of 227 against 200 in a clean build of commit 24508ae. It
+also mends the low-power top's clock tree, whose sign-off failed on fanout
+and clock-pin slew there, and signs that top off. The RTL, the partitions'
+layouts and the outline do not change. The three pictures above are R28's
+layouts. R28 is not a release, since its views and the release bars have not
+been run.
 
 How a release is run
 --------------------
 
-``make -j4 signoff`` runs two makes side by side. Release 1.2's
+``make -j4 signoff`` runs three makes side by side. Release 1.2's
 (``make signoff-1.2``) builds both levels, makes the lane mask ECO on the
 top's final database and runs the whole sign-off on each of the three. The
 grade's (``make signoff-125``) builds and signs off ``pcc_part_125`` and
-``pcc_top_125`` with ``GRADE=125`` in folders of their own. Each grade's
-partition sign-off runs beside its top's flow. Our own checks then run on
-release 1.2's ECO layout and on the grade's layout, each a target of its
-own, so that ``make -k own-checks`` runs all of them (``GRADE=125`` for the
-grade, ``CHECK_LAYOUT=release`` for release 1.1's top). The checks' bad
-inputs run once, with release 1.2's make.
+``pcc_top_125`` with ``GRADE=125`` in folders of their own, and the
+low-power revision's (``make signoff-lp``) does the same for ``pcc_part_lp``
+and ``pcc_top_lp`` with ``GRADE=lp``. Each partition's sign-off runs beside
+its top's flow. Our own checks then run on release 1.2's ECO layout, on the
+grade's layout and on the revision's, each a target of its own, so that
+``make -k own-checks`` runs all of them (``GRADE=125`` or ``GRADE=lp``,
+``CHECK_LAYOUT=release`` for release 1.1's top). The checks' bad inputs run
+once, with release 1.2's make.
 
 After it, ``make views`` and ``make GRADE=125 views`` build the hand-off
 views of each level, and ``signoff run signoff/NAME.toml --release`` applies
 the release bars to each configuration. The figures in ``signoff.csv`` are
-written by ``signoff run signoff/NAME.toml --record``, and sign-off's record
-check compares each run with them.
+written by ``signoff run signoff/NAME.toml --record``, or by ``make signoff
+SIGNOFF_ARGS=--record`` for every configuration, and sign-off's record check
+compares each run with them.

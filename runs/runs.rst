@@ -553,3 +553,53 @@ each configuration.
      - 0
      - 0
      - 365,328
+   * - R28
+     - 2561321
+     - ``pcc_top``
+     - sign-off, diodes beside the SRAMs' pins
+     - +0.458
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 368,020
+   * - R28
+     - 2561321
+     - ``pcc_top_125``
+     - sign-off, diodes beside the SRAMs' pins
+     - +0.451
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 373,200
+   * - R28
+     - 2561321
+     - ``pcc_top_lane_mask``
+     - ECO on the new top, sign-off
+     - +0.465
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 369,178
+   * - R28
+     - 2561321
+     - ``pcc_top_lp``
+     - first layout, sign-off passed, own clock slew check failed on 14 gates
+     - +0.547
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 368,875
+   * - R28
+     - dfc62e0
+     - ``pcc_top_lp``
+     - tree stage again with a buffer at each lifted gate, sign-off
+     - +0.531
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 368,450
