@@ -220,10 +220,12 @@ What failed or was not checked
   there stand under 220.
 * The strict check's bad input is drawn by hand. The check was not seen to
   fail on a real layout, since the layout of 24508ae was not kept.
-* R28 ran the three makes of ``make signoff`` one by one and the revision's
-  a second time, not one ``make -j4 signoff``. Every sign-off run wrote its
-  figures with ``--record``, so no run has compared itself with the new
-  ``runs/signoff.csv``.
+* R28 ran the three makes of ``make signoff`` side by side and the
+  revision's a second time, not one ``make -j4 signoff``. Every sign-off run
+  wrote its figures with ``--record``. A later run of each top's checks
+  without ``--record``, all but mutants, gate simulation, equivalence, RTL,
+  DRC and LVS, passed the record check against the new ``runs/signoff.csv``
+  with 16 of 16 figures. The partitions' record check was not run again.
 * ``.ci/run`` passed on commit dfc62e0 with an empty ``HOME`` in 29 minutes.
 * The grade's and the revision's standing gates were not mended. A diode on
   each would need another layout of the partition or the top.
