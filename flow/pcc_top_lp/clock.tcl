@@ -115,9 +115,9 @@ proc lift_clock_gates {} {
     }
 }
 
-# A gate lifted onto a long net of the builder's upper levels saw up to 0.32 ns at its clock pin
-# once routed. Each gate whose clock pin slew exceeds the leaf limit gets the smallest leaf buffer
-# that meets it, beside the gate, which costs back about one buffer level of the lift.
+# A gate lifted onto a long net of the builder's upper levels sees a slow edge at its clock pin.
+# Each gate whose clock pin slew exceeds the leaf limit gets the smallest leaf buffer that meets
+# it, beside the gate, which costs back about one buffer level of the lift.
 proc drive_clock_gates {} {
     set block [ord::get_db_block]
     update_arrivals
@@ -180,9 +180,9 @@ proc trim_overshoot {} {
 
 # TRIM CELL DRIVE
 # A trim cell that takes only a leaf's early sinks drives them itself, and a buf_1 or delay cell
-# into four or more flops gave up to 231 ps at the clock pins. A buffer trim cell steps up through
-# the leaf sizes until its sinks meet the leaf slew limit, and a delay cell gets the smallest leaf
-# buffer that meets it between itself and its sinks.
+# is too weak for several flops. A buffer trim cell steps up through the leaf sizes until its
+# sinks meet the leaf slew limit, and a delay cell gets the smallest leaf buffer that meets it
+# between itself and its sinks.
 proc sink_loads {net} {
     return [lmap iterm [$net getITerms] {
         expr {[$iterm isOutputSignal] || [tree_output $iterm] ne "NULL" ? [continue] : $iterm}}]
@@ -225,7 +225,7 @@ proc size_trim_cells {} {
 
 # SRAM SUBTREES
 # The SRAM rule's subtrees keep strong buffers while the other leaves shrink, so a macro and its
-# capture flops come up to 0.43 ns before the own registers' mean. A subtree whose earliest sink
+# capture flops come before the own registers' mean. A subtree whose earliest sink
 # lies below the window gets a trim cell ahead of its top buffer, in rounds, which delays the
 # macro and its capture flops alike.
 proc trim_sram_subtrees {} {
